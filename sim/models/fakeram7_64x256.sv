@@ -1,0 +1,26 @@
+// ----------------------------------------------------------------------------
+// fakeram7_64x256.sv : simulation model of the fakeram7_64x256 macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_64x256 (
+    input  logic             clk,
+    input  logic             ce_in,
+    input  logic             we_in,
+    input  logic [5:0]       addr_in,
+    input  logic [255:0]     wd_in,
+    output logic [255:0]     rd_out
+);
+
+    logic [255:0] memory [0:63];
+
+    // Read returns the old word when a write hits the same address
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+        end
+    end
+
+endmodule
