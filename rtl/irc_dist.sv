@@ -16,6 +16,12 @@ module irc_dist (
     input  logic              in_last,
 
     input  logic [3:0]        carrier_enable,
+    input  logic [3:0][8:0]   carrier_rbs,
+    input  logic [15:0]       load,
+    input  logic [15:0]       pivot_floor,
+    output logic [3:0][8:0]   slot_rbs,
+    output logic [3:0][15:0]  slot_load,
+    output logic [3:0][15:0]  slot_floor,
     output wire  [3:0]        enable_in_force,
     output wire  [3:0][31:0]  dropped,
 
@@ -93,6 +99,17 @@ module irc_dist (
             end else if (accepted) begin
                 slot_open <= !word_last;
                 slot_enable <= keep;
+            end
+        end
+
+        // The slice samples its configuration at its own first word, which may
+        // wait behind the previous slot, so the values in force at the port's
+        // slot start are held here for the whole slot.
+        always_ff @(posedge clk) begin
+            if (accepted & !slot_open) begin
+                slot_rbs[carrier] <= carrier_rbs[carrier];
+                slot_load[carrier] <= load;
+                slot_floor[carrier] <= pivot_floor;
             end
         end
 

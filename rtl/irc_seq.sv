@@ -14,6 +14,10 @@ module irc_seq #(
     output logic                 fifo_pop,
     output logic                 busy,
     output logic [8:0]           slot_rbs,
+    input  logic [15:0]          entry_load,
+    input  logic [15:0]          entry_floor,
+    output logic [15:0]          slot_load,
+    output logic [15:0]          slot_floor,
 
     // Covariance unit
     output logic                 cov_start,
@@ -217,7 +221,9 @@ module irc_seq #(
 
     always_ff @(posedge seq_clk) begin
         if ((phase == PHASE_IDLE) & fifo_valid) begin
-            slot_rbs <= entry_rbs;
+            slot_rbs   <= entry_rbs;
+            slot_load  <= entry_load;
+            slot_floor <= entry_floor;
         end
     end
 

@@ -83,6 +83,8 @@ module irc_slice #(
 
     logic        entry_in_slot;
     logic [8:0]  entry_rbs;
+    logic [15:0] entry_load;
+    logic [15:0] entry_floor;
     logic [13:0] entry_count;
     logic [11:0] entry_residuals;
     logic [13:0] entry_last;
@@ -112,6 +114,8 @@ module irc_slice #(
         if (in_valid_q) begin
             if (!entry_in_slot) begin
                 entry_rbs       <= rbs_clamped;
+                entry_load      <= cfg_load_q;
+                entry_floor     <= cfg_floor_q;
                 entry_residuals <= (12'(rbs_clamped) << 3) + (12'(rbs_clamped) << 2);
                 entry_last      <= (14'(rbs_clamped) << 6) - (14'(rbs_clamped) << 2) - 14'd1;
                 entry_count     <= 14'd1;
@@ -160,6 +164,8 @@ module irc_slice #(
 
     logic                 seq_busy;
     logic [8:0]           slot_rbs;
+    logic [15:0]          slot_load;
+    logic [15:0]          slot_floor;
     logic                 cov_start;
     logic                 cov_busy;
     logic                 cov_fifo_pop;
@@ -298,6 +304,10 @@ module irc_slice #(
         .fifo_pop            (fifo_pop),
         .busy                (seq_busy),
         .slot_rbs            (slot_rbs),
+        .entry_load          (entry_load),
+        .entry_floor         (entry_floor),
+        .slot_load           (slot_load),
+        .slot_floor          (slot_floor),
         .cov_start           (cov_start),
         .cov_busy            (cov_busy),
         .cov_fifo_pop        (cov_fifo_pop),
@@ -422,8 +432,8 @@ module irc_slice #(
         .scan_en     (scan_en),
         .start       (cov_start),
         .slot_rbs    (slot_rbs),
-        .cfg_load    (cfg_load_q),
-        .cfg_floor   (cfg_floor_q),
+        .cfg_load    (slot_load),
+        .cfg_floor   (slot_floor),
         .busy        (cov_busy),
         .fifo_valid  (fifo_valid),
         .fifo_pop    (cov_fifo_pop),

@@ -114,6 +114,10 @@ module irc_top (
     logic [3:0]        slice_in_kind;
     logic [3:0]        slice_in_last;
 
+    logic [3:0][8:0]  slot_rbs;
+    logic [3:0][15:0] slot_load;
+    logic [3:0][15:0] slot_floor;
+
     irc_dist u_dist (
         .clk             (core_clk),
         .rst             (core_rst),
@@ -126,6 +130,12 @@ module irc_top (
         .in_kind         (in_kind),
         .in_last         (in_last),
         .carrier_enable  (carrier_enable),
+        .carrier_rbs     (carrier_rbs),
+        .load            (load),
+        .pivot_floor     (pivot_floor),
+        .slot_rbs        (slot_rbs),
+        .slot_load       (slot_load),
+        .slot_floor      (slot_floor),
         .enable_in_force (enable_in_force),
         .dropped         (dropped),
         .slice_valid     (slice_in_valid),
@@ -157,9 +167,9 @@ module irc_top (
         .out_valid  (slice_out_valid[0]),
         .out_ready  (slice_out_ready[0]),
         .out_data   (slice_out_data[0]),
-        .cfg_rbs    (carrier_rbs[0]),
-        .cfg_load   (load),
-        .cfg_floor  (pivot_floor),
+        .cfg_rbs    (slot_rbs[0]),
+        .cfg_load   (slot_load[0]),
+        .cfg_floor  (slot_floor[0]),
         .sts_busy   (slice_busy[0]),
         .sts_error  (slice_error[0])
     );
@@ -178,9 +188,9 @@ module irc_top (
         .out_valid  (slice_out_valid[1]),
         .out_ready  (slice_out_ready[1]),
         .out_data   (slice_out_data[1]),
-        .cfg_rbs    (carrier_rbs[1]),
-        .cfg_load   (load),
-        .cfg_floor  (pivot_floor),
+        .cfg_rbs    (slot_rbs[1]),
+        .cfg_load   (slot_load[1]),
+        .cfg_floor  (slot_floor[1]),
         .sts_busy   (slice_busy[1]),
         .sts_error  (slice_error[1])
     );
@@ -199,9 +209,9 @@ module irc_top (
         .out_valid  (slice_out_valid[2]),
         .out_ready  (slice_out_ready[2]),
         .out_data   (slice_out_data[2]),
-        .cfg_rbs    (carrier_rbs[2]),
-        .cfg_load   (load),
-        .cfg_floor  (pivot_floor),
+        .cfg_rbs    (slot_rbs[2]),
+        .cfg_load   (slot_load[2]),
+        .cfg_floor  (slot_floor[2]),
         .sts_busy   (slice_busy[2]),
         .sts_error  (slice_error[2])
     );
@@ -220,9 +230,9 @@ module irc_top (
         .out_valid  (slice_out_valid[3]),
         .out_ready  (slice_out_ready[3]),
         .out_data   (slice_out_data[3]),
-        .cfg_rbs    (carrier_rbs[3]),
-        .cfg_load   (load),
-        .cfg_floor  (pivot_floor),
+        .cfg_rbs    (slot_rbs[3]),
+        .cfg_load   (slot_load[3]),
+        .cfg_floor  (slot_floor[3]),
         .sts_busy   (slice_busy[3]),
         .sts_error  (slice_error[3])
     );

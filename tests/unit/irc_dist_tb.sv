@@ -27,6 +27,9 @@ module irc_dist_tb;
     logic             in_last = 1'b0;
     logic [3:0]       carrier_enable = '0;
     logic [3:0]       enable_in_force;
+    logic [3:0][8:0]  slot_rbs;
+    logic [3:0][15:0] slot_load;
+    logic [3:0][15:0] slot_floor;
     logic [3:0][31:0] dropped;
     logic [3:0]       slice_valid;
     logic [3:0]       slice_ready = '0;
@@ -48,6 +51,12 @@ module irc_dist_tb;
         .in_kind         (in_kind),
         .in_last         (in_last),
         .carrier_enable  (carrier_enable),
+        .carrier_rbs     ({9'd24, 9'd13, 9'd12, 9'd273}),
+        .load            (16'h0040),
+        .pivot_floor     (16'h0010),
+        .slot_rbs        (slot_rbs),
+        .slot_load       (slot_load),
+        .slot_floor      (slot_floor),
         .enable_in_force (enable_in_force),
         .dropped         (dropped),
         .slice_valid     (slice_valid),

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# irc_slice.toml : sign-off configuration of the slice partition
+# ----------------------------------------------------------------------------
+
+include = "signoff/irc_slice.limits.toml"
+design  = "designs/irc_slice.json"
+
+[files]
+synth = "build/irc_slice/1_synth.v"
+odb   = "build/irc_slice/6_final.odb"
+gds   = "build/irc_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irc_slice.shift.sdc"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+# Scan chains are stitched by the flow after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and chained by location after placement"
