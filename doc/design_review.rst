@@ -1,0 +1,85 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+=====================
+Design review record
+=====================
+
+1 Findings on the architecture plan
+===================================
+
+The plan was reviewed against the requirements for faults in ordinary
+operation, at limits, on errors and on mode changes, and against its budgets.
+The table gives each finding with its failing case, its severity, the fix
+that the plan now carries and the test or run that covers it. Bench runs are
+named by their plusargs (``tb/irc_top_tb.sv`` and ``tb/irc_slice_tb.sv``).
+
+.. table:: Findings on the plan
+
+   ====  ==========================================  =========  ==========================================  ==========================================
+   No.   Failing case                                Severity   Fix                                         Covered by
+   ====  ==========================================  =========  ==========================================  ==========================================
+   R1    One registered ready for four carriers:     serious    One registered ready per carrier            Top bench workload (interleaved carriers)
+         a word for a full slice stops the port                 (``in_ready[3:0]``); FIFOs sized for the    and disabled-carrier runs; slot-level run
+         for every carrier, and a disabled carrier              ready round trip; a disabled carrier's      (section 3)
+         stops it for good                                      words are accepted, dropped and counted
+   R2    Clock gates closed during synchronous       serious    Every clock gate is held open while its     Four-state reset simulation; core reset in
+         reset leave gated registers unknown or                 domain's reset is asserted; the minimum     the covariance phase followed by a checked
+         stale                                                  reset length counts the gate latch          slot (top bench reset run)
+   R3    Rank-one R gives zero pivots; a 20 dB       serious    Load after normalization as a fraction of   Model and bench: rank-one, rank-3 and
+         weaker antenna gives L21 of magnitude 10                        Dmax; pivot floor before the reciprocal;    weak-antenna subbands (numerics runs)
+                                                                L in Q4.11
+   R4    g = 0 for an untransmitted layer, and an    serious    SINR below a register floor gives zero      Zero-layer and weak-layer cases (numerics
+         unbounded exponent for h of 1 LSB                    weights, SINR and exponent; results         runs); scaler unit test
+                                                                saturate
+   R5    Ports accept transfers during the reset     moderate   Handshake outputs are registers cleared     Reset runs: no transfer from the third
+         synchronizer's latency                                 one cycle before the logic by the           clock edge after the pin falls until the
+                                                                synchronized reset (replaces the plan's     reset ends
+                                                                raw-pin gating, see case S1)
+   R6    MAC loop latency in the triangular solves   serious    Each lane interleaves one tone's four       Workload run's ``subband_cycles`` figure
+                                                                layer columns                               and lane idle cycles
+   R7    g is SINR / N; the short subband reports a  serious    R is normalized by N; the factor N is       Known-SNR cases on full and short subbands
+         different value                                        applied to the SINR at the scaler           against floating point (numerics runs)
+   R8    Per-layer weights leak the other layers     moderate   None: the per-tone 4 x 4 step does not fit  Specification section 2.3; model tests of
+                                                                the cycle budget; the specification         the stated form
+                                                                states the per-layer form
+   R9    Two 84 um banks do not fit a 165 um slice   serious    The banks stack in one column of a slice    Floorplan runs of both levels and the
+                                                                175 um tall (first floorplan 255 x 175 um   floorplan check (runs/)
+                                                                after the size correction); the top's L
+                                                                outline grows with it
+   R10   A full-rate scaler exceeds the top's cell   moderate   One word every 4 cycles with 4              Top cell count at first synthesis; output
+         estimate                                               multipliers                                 rate in the workload run
+   R11   The lane count is chosen by size            moderate   None: the requirements make lanes the       First synthesis run (runs/)
+                                                                sizing parameter; the counts and the
+                                                                choice are recorded
+   R12   The short last subband dilutes the          moderate   Full 144-tone subbands in the sustained     Workload run; slot-level run
+         throughput figure                                      run
+   ====  ==========================================  =========  ==========================================  ==========================================
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan and the requirements gave the cases below.
+
+.. table:: Findings of the second review
+
+   ====  ==========================================  =========  ==========================================  ==========================================
+   No.   Failing case                                Severity   Fix                                         Covered by
+   ====  ==========================================  =========  ==========================================  ==========================================
+   S1    Raw reset pins gating ``in_ready``,         serious    No raw pin gates an output. The second      Reset runs of the top bench, which check
+         ``out_valid`` and ``reg_ack`` change them              synchronizer stage clears the handshake     the handshake outputs only change on their
+         asynchronously into running neighbours,                registers one cycle before the logic        own clock edges
+         with 65 ps of budget left                              reset and releases them one cycle after
+   S2    Disabling or enabling a carrier in          serious    ``in_last`` ends a carrier's slot; the      Disabled-carrier run with enable changes
+         mid-slot leaves its slice out of step or               distributor tracks slots also while         in mid-slot
+         hung                                                   dropping and applies an enable only at the
+                                                                carrier's next slot start
+   S3    The top's IR-drop run sees no load for the  serious    The top's IR run loads each slice with its  Not built yet: top IR run (sign-off)
+         four slices                                            own run's power at its supply pins; a
+                                                                project check compares the total with
+                                                                the sum of the levels' power
+   S4    Covariance normalized for two subband       serious    N = 12 x RBs of the word's subband (12 to   Every last-subband length from 1 to 12 RBs
+         lengths only gives a wrong SINR on other               144), carried in the slice word and         against a floating-point mean (numerics
+         bandwidths                                             applied at the scaler                       runs)
+   ====  ==========================================  =========  ==========================================  ==========================================
