@@ -28,10 +28,10 @@ named by their plusargs (``tb/irc_top_tb.sv`` and ``tb/irc_slice_tb.sv``).
          reset leave gated registers unknown or                 domain's reset is asserted; the minimum     the covariance phase followed by a checked
          stale                                                  reset length counts the gate latch          slot (top bench reset run)
    R3    Rank-one R gives zero pivots; a 20 dB       serious    Load after normalization as a fraction of   Model and bench: rank-one, rank-3 and
-         weaker antenna gives L21 of magnitude 10                        Dmax; pivot floor before the reciprocal;    weak-antenna subbands (numerics runs)
+         weaker antenna gives a magnitude 10 L21                Dmax; pivot floor before the reciprocal;    weak-antenna subbands (numerics runs)
                                                                 L in Q4.11
    R4    g = 0 for an untransmitted layer, and an    serious    SINR below a register floor gives zero      Zero-layer and weak-layer cases (numerics
-         unbounded exponent for h of 1 LSB                    weights, SINR and exponent; results         runs); scaler unit test
+         unbounded exponent for h of 1 LSB                      weights, SINR and exponent; results         runs); scaler unit test
                                                                 saturate
    R5    Ports accept transfers during the reset     moderate   Handshake outputs are registers cleared     Reset runs: no transfer from the third
          synchronizer's latency                                 one cycle before the logic by the           clock edge after the pin falls until the
