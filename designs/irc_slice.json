@@ -45,9 +45,10 @@
       "+test=numerics2 +seed=14",
       "+test=snr +seed=15",
       "+test=short +seed=16",
-      "+test=reset +seed=17",
-      "+test=error +seed=18",
-      "+test=config +seed=19"
+      "+test=pauses +seed=17",
+      "+test=reset +seed=18",
+      "+test=error +seed=19",
+      "+test=config +seed=20"
     ],
     "timescale": "1ns/1ps"
   },

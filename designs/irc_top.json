@@ -66,7 +66,8 @@
       "+test=reset_core +seed=5",
       "+test=reset_reg +seed=6",
       "+test=reset_sweep +seed=7",
-      "+test=registers +seed=42"
+      "+test=registers +seed=42",
+      "+test=registers +seed=50"
     ],
     "timescale": "1ns/1ps"
   },

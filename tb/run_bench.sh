@@ -1,0 +1,108 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_bench.sh : build both testbenches and run every run
+# ----------------------------------------------------------------------------
+#
+# Usage: tb/run_bench.sh [top|slice] [test]
+# The optional arguments restrict the runs to one bench and one +test value.
+
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=build/bench
+PERIOD="+period_ns=0.943"
+mkdir -p "$BUILD/logs"
+
+TOP_RUNS=(
+    "+test=workload +seed=1"
+    "+test=enable +seed=2"
+    "+test=numerics +seed=3"
+    "+test=lengths +seed=4"
+    "+test=reset_core +seed=5"
+    "+test=reset_reg +seed=6"
+    "+test=reset_sweep +seed=7"
+    "+test=registers +seed=42"
+    "+test=registers +seed=50"
+)
+
+SLICE_RUNS=(
+    "+test=workload +seed=11"
+    "+test=slots +seed=12"
+    "+test=numerics1 +seed=13"
+    "+test=numerics2 +seed=14"
+    "+test=snr +seed=15"
+    "+test=short +seed=16"
+    "+test=pauses +seed=17"
+    "+test=reset +seed=18"
+    "+test=error +seed=19"
+    "+test=config +seed=20"
+)
+
+only_bench=${1:-}
+only_test=${2:-}
+passed=0
+failed=0
+
+build() {
+    local top=$1
+    local dir=$BUILD/$2
+    echo "building $top"
+    if ! verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module "$top" -Mdir "$dir" \
+            -o "$top" tb/irc_tb_cases.sv "tb/$top.sv" rtl/*.sv sim/models/*.sv \
+            > "$BUILD/logs/build_$2.log" 2>&1; then
+        grep -E '%(Error|Warning)' "$BUILD/logs/build_$2.log" | head -20
+        echo "build of $top failed"
+        return 1
+    fi
+}
+
+# A run passes when its last line before the simulator's own report is
+# BENCH PASS and the log holds no failure of any kind
+run() {
+    local binary=$1
+    local name=$2
+    local args=$3
+    local log="$BUILD/logs/${name}_$(echo "$args" | sed 's/[+= ]/_/g').log"
+    local start end status last verdict
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$binary" $args $PERIOD > "$log" 2>&1
+    status=$?
+    end=$(date +%s.%N)
+    last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+    verdict=FAIL
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+            && ! grep -qE 'BENCH FAIL|%Error|\$error|Assertion failed|%Fatal' "$log"; then
+        verdict=PASS
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+    printf '%-5s %-6s %-32s %6.2f s  %s\n' "$verdict" "$name" "$args" \
+        "$(echo "$end - $start" | bc)" "$last"
+    grep '^FIGURE' "$log" | sed 's/^/                                                 /'
+}
+
+for bench in top slice; do
+    if [ -n "$only_bench" ] && [ "$only_bench" != "$bench" ]; then
+        continue
+    fi
+    if ! build "irc_${bench}_tb" "$bench"; then
+        failed=$((failed + 1))
+        continue
+    fi
+    if [ "$bench" = top ]; then
+        runs=("${TOP_RUNS[@]}")
+    else
+        runs=("${SLICE_RUNS[@]}")
+    fi
+    for args in "${runs[@]}"; do
+        if [ -n "$only_test" ] && [[ "$args" != *"+test=$only_test "* ]]; then
+            continue
+        fi
+        run "$BUILD/$bench/irc_${bench}_tb" "$bench" "$args"
+    done
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
