@@ -346,3 +346,91 @@ The design has full scan with chains per clock domain, stitched by location
 after synthesis. Lockup latches sit where a chain crosses from one clock or
 level to another. The allocation of the scan ports is given in
 ``doc/interface.rst``.
+
+9 Floorplan
+===========
+
+9.1 Slice
+---------
+
+The slice is a rectangle sized for 54% starting utilization, which is the
+synthesized standard-cell area with scan flip-flops over the core area less
+the macros and their halos. The two 84 um banks stack in the east column
+with their pins facing west (R0), and the two channel buffers stand in the
+west column with their pins facing east (MY). The lanes, the solver and the
+factor unit fill the channel between the columns. All data pins lie on the
+south edge on M5, next to the port registers. Signals use M1 to M6, and the
+supply pins are the M6 straps of a grid with M1 and M2 rails and M5 and M6
+straps.
+
+.. table:: Slice floorplan
+
+   ============================  ===============================
+   Item                          Value
+   ============================  ===============================
+   Die                           SLICE_DIE
+   Starting utilization          54%
+   Macro halo                    SLICE_HALO
+   Routing layers                M1 to M6
+   ============================  ===============================
+
+9.2 Top
+-------
+
+The top's outline is an L: the die is the bounding box, and a notch of about
+a quarter of it at the north-east corner holds the channel estimator. The
+notch has no rows, a hard placement blockage and an obstruction on every
+routing layer, so no cell, wire or strap of the top enters it. The four
+slices stand in a 2 x 2 block in the west part, all in R0, with plain
+channels of at most 12 um. A hub strip along the south edge holds the four
+output queues, the arbiter and the scaler. The output pins lie on the south
+edge, the register port on the west edge at the hub's west end, and the
+input pins on the notch's inner (west and south) edges, next to the
+distributor. Buses to the north slices run on M7 over the south slices.
+Signals use M1 to M7, and M8 and M9 carry only power.
+
+.. table:: Top floorplan
+
+   ============================  ===============================
+   Item                          Value
+   ============================  ===============================
+   Bounding box (die)            TOP_DIE
+   Notch                         TOP_NOTCH
+   Slice channels                TOP_CHANNEL
+   Hub strip height              TOP_HUB
+   ============================  ===============================
+
+10 Power
+========
+
+The static IR drop of 3% per rail is shared between the levels: 1% inside a
+slice, measured from its M6 supply pins, and 2% in the top's grid, which is
+fed from bumps on a 50 um grid with VDD and VSS alternating. SRAM power is
+6 mW per 256 x 128 and 7 mW per 64 x 256 macro. At the top a slice is a
+hardened block whose SRAMs and cells are not visible, so the top's IR run
+loads each slice's supply pins with that slice's whole power (SRAMs and
+cells) from the slice's own workload run, and a project check compares the
+total load with the sum of the levels' power.
+
+11 Timing budgets
+=================
+
+All timing is at SS (0.63 V, 100 C) with 5% OCV on cells and nets, 10% on the
+typical-only SRAM views, 28 ps setup and 5 ps hold uncertainty, and a maximum
+transition of 150 ps on data nets. The budgets at the ports are listed below.
+
+.. table:: Port budgets
+
+   ================================  ==========================================
+   Interface                         Budget
+   ================================  ==========================================
+   Top ``in_`` ports                 380 ps input delay (the estimator is
+                                     adjacent)
+   Top ``out_`` ports                470 ps output delay
+   Top ``reg_`` ports                4.5 ns each way on reg_clk
+   Slice ports                       25% of the period inside the slice, from
+                                     the pin to its register and from the
+                                     register to the pin
+   reg_clk to core_clk crossings     one core_clk period (943 ps) by
+                                     ``set_max_delay``
+   ================================  ==========================================

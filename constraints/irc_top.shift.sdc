@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# irc_top.shift.sdc : top-level constraints, scan shift mode
+# ----------------------------------------------------------------------------
+# Units: ps, fF
+
+set period 10000.0
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Scan shift: every scan flop samples SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period $period [get_ports core_clk]
+create_clock -name reg_clk  -period $period [get_ports reg_clk]
+set_clock_uncertainty -setup 28.0 [get_clocks {core_clk reg_clk}]
+set_clock_uncertainty -hold  5.0  [get_clocks {core_clk reg_clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk reg_clk}]
+
+# ============================================================================
+# Derates and electrical limits
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The output queues' fakeram has a typical view only, so it carries twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+set_max_transition 150.0 [current_design]
+
+# ============================================================================
+# Tester ports
+# ============================================================================
+
+set core_inputs  [get_ports {in_valid in_data* in_carrier* in_kind in_last out_ready scan_in*}]
+set core_outputs [get_ports {in_ready* out_valid out_data* out_exp* out_sinr* out_carrier* out_subband* out_tone* out_layer* out_last scan_out*}]
+set reg_inputs   [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_outputs  [get_ports {reg_ack reg_rdata*}]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $reg_inputs]
+set_load 10.0 [concat $core_outputs $reg_outputs]
+
+source /opt/signoff/sdc.tcl
+
+set core_outside [at_mean_arrival core_clk]
+set_input_delay  {*}$core_outside -max 4000.0 $core_inputs
+set_input_delay  {*}$core_outside -min 0.0    $core_inputs
+set_output_delay {*}$core_outside -max 4000.0 $core_outputs
+set_output_delay {*}$core_outside -min 0.0    $core_outputs
+
+set reg_outside [at_mean_arrival reg_clk]
+set_input_delay  {*}$reg_outside -max 4000.0 $reg_inputs
+set_input_delay  {*}$reg_outside -min 0.0    $reg_inputs
+set_output_delay {*}$reg_outside -max 4000.0 $reg_outputs
+set_output_delay {*}$reg_outside -min 0.0    $reg_outputs
+
+# ============================================================================
+# Asynchronous paths
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n reg_rst_n}]
+
+# The reset pins stay asynchronous in shift and enter two-stage synchronizers:
+# bounded to one core period, no hold requirement
+set_max_delay 943.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# The reset pins have no hold requirement against either clock
+set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+
+# The functional crossings between reg_clk and core_clk keep their bound in
+# shift, where the two tester clocks are not related either
+set_max_delay 943.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Crossing back, the acknowledge and the read data held under it
+set_max_delay 943.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+# No hold requirement between the asynchronous clocks, either way
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+# Hold across the crossing back is meaningless for the same reason
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

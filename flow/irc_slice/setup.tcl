@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# setup.tcl : irc_slice settings and views
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../lib/flow.tcl
+
+set design     irc_slice
+set build_dir  build/irc_slice
+set report_dir $build_dir/reports
+set macros     {fakeram_256x128 fakeram7_64x256}
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization    0.54
+set row_height     0.270
+set site_width     0.054
+set core_margin    1.080
+set port_strip     4.860
+set macro_halo     2.000
+set pin_side_halo  3.000
+set pin_layer      M5
+set pin_spacing    2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_layers    {M1 M2}
+set strap_layers   {M5 M6}
+set supply_pins    M6
+
+# ============================================================================
+# Placement and routing
+# ============================================================================
+
+set place_density  0.60
+set repair_tns     10
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set max_layer      M6
+
+# ============================================================================
+# Views
+# ============================================================================
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+read_views $corner $macros

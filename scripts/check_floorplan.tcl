@@ -1,0 +1,336 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ----------------------------------------------------------------------------
+
+# Run from the project root:
+#   openroad -exit scripts/check_floorplan.tcl
+# LEVEL selects the level (irc_slice by default). CASE names a Tcl file of
+# tests/cases that damages the loaded design first; the check must then fail.
+
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "irc_slice"}]
+source flow/$level/setup.tcl
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+set targets [dict create \
+    irc_slice [dict create \
+        utilization    0.54 \
+        max_place_util 0.75 \
+        min_halo       2.0 \
+        pin_edges      {bottom} \
+        pin_layers     {M5} \
+        supply_pins    M6 \
+        max_layer      M6 \
+        macro_rules    {fakeram_256x128 {R0 east} fakeram7_64x256 {MY west}}] \
+    irc_top [dict create \
+        max_place_util 0.75 \
+        min_halo       2.0 \
+        pin_edges      {bottom left notch} \
+        pin_layers     {M4 M5} \
+        supply_pins    M9 \
+        max_channel    12.0 \
+        max_layer      M7 \
+        macro_rules    {irc_slice {R0 any} fakeram7_64x256 {R0 any}}]]
+set target [dict get $targets $level]
+
+set failures 0
+proc fail {message} {
+    incr ::failures
+    utl::warn CHK 1 $message
+}
+
+# ============================================================================
+# Design
+# ============================================================================
+
+read_db $build_dir/3_place.odb
+if {[info exists ::env(CASE)]} {
+    utl::info CHK 2 "applying $::env(CASE)"
+    source $::env(CASE)
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+proc um {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# ============================================================================
+# Flow settings
+# ============================================================================
+
+# The top's outline follows the slices, so only the slice has a utilization target
+if {[dict exists $target utilization] && abs($utilization - [dict get $target utilization]) > 1e-6} {
+    fail "setup.tcl utilization $utilization, target [dict get $target utilization]"
+}
+if {$macro_halo < [dict get $target min_halo]} {
+    fail "setup.tcl macro halo $macro_halo um, target at least [dict get $target min_halo] um"
+}
+if {$max_layer ne [dict get $target max_layer] || [lindex [split $signal_layers -] end] ne $max_layer} {
+    fail "setup.tcl routing up to $signal_layers (max $max_layer), target [dict get $target max_layer]"
+}
+if {$supply_pins ne [dict get $target supply_pins]} {
+    fail "setup.tcl supply pins on $supply_pins, target [dict get $target supply_pins]"
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+# The floorplan stage records the starting utilization it sized the core for
+set recorded [odb::dbDoubleProperty_find $block starting_utilization]
+if {$recorded eq "NULL"} {
+    fail "the floorplan recorded no starting utilization"
+} elseif {![dict exists $target utilization]} {
+    utl::info CHK 6 [format "starting utilization %.3f" [$recorded getValue]]
+} elseif {abs([$recorded getValue] - [dict get $target utilization]) > 0.01} {
+    fail [format "starting utilization %.3f, target %.3f" [$recorded getValue] [dict get $target utilization]]
+}
+
+set macros {}
+set cell_area 0.0
+set free_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set free_area [expr {$free_area + [um [$box dx]] * [um [$box dy]]}]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set placed_util [expr {$cell_area / $free_area}]
+utl::info CHK 3 [format "placed utilization %.3f of %.0f um2 free rows" $placed_util $free_area]
+if {$placed_util > [dict get $target max_place_util]} {
+    fail [format "placed utilization %.3f above %.2f" $placed_util [dict get $target max_place_util]]
+}
+
+# ============================================================================
+# Macros: orientation, column and keep-out
+# ============================================================================
+
+set rules [dict get $target macro_rules]
+foreach inst $macros {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box    [$inst getBBox]
+    if {![dict exists $rules $master]} {
+        fail "macro $name of $master has no placement rule"
+        continue
+    }
+    lassign [dict get $rules $master] orient side
+    if {[$inst getOrient] ne $orient} {
+        fail "macro $name is [$inst getOrient], target $orient"
+    }
+    if {$side eq "east" && [$box xMax] != [$core xMax]} {
+        fail "macro $name is not flush with the east core edge"
+    }
+    if {$side eq "west" && [$box xMin] != [$core xMin]} {
+        fail "macro $name is not flush with the west core edge"
+    }
+}
+
+# Plain channels between the hardened slices
+if {[dict exists $target max_channel]} {
+    set slices [lmap inst $macros { expr {[[$inst getMaster] getName] eq "irc_slice" ? $inst : [continue]} }]
+    foreach first $slices {
+        foreach second $slices {
+            set a [$first getBBox]
+            set b [$second getBBox]
+            set gap_x [expr {[$b xMin] - [$a xMax]}]
+            set gap_y [expr {[$b yMin] - [$a yMax]}]
+            set beside [expr {$gap_x >= 0 && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+            set above  [expr {$gap_y >= 0 && [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax]}]
+            foreach gap [list [expr {$beside ? $gap_x : -1}] [expr {$above ? $gap_y : -1}]] {
+                if {$gap > round([dict get $target max_channel] * $dbu)} {
+                    fail [format "channel of %.1f um between %s and %s" [um $gap] [$first getName] [$second getName]]
+                }
+            }
+        }
+    }
+}
+
+# No standard cell may enter a macro's halo
+set halo [expr {round($macro_halo * $dbu) - 1}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            if {[incr intruders] <= 5} {
+                fail "[$inst getName] lies in the keep-out of [$macro getName]"
+            }
+        }
+    }
+}
+if {$intruders > 5} {
+    fail "[expr {$intruders - 5}] more cells lie in macro keep-outs"
+}
+
+# ============================================================================
+# Pins: edge and layer
+# ============================================================================
+
+# The top's notch is the hard placement blockage at the die's north-east corner
+set notch ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+        set notch $box
+    }
+}
+
+proc edge_of {box} {
+    set die $::die
+    set notch $::notch
+    if {$notch ne ""} {
+        if {[$box xMax] == [$notch xMin] && [$box yMin] >= [$notch yMin]} { return notch }
+        if {[$box yMax] == [$notch yMin] && [$box xMin] >= [$notch xMin]} { return notch }
+    }
+    if {[$box yMin] == [$die yMin]} { return bottom }
+    if {[$box yMax] == [$die yMax]} { return top }
+    if {[$box xMin] == [$die xMin]} { return left }
+    if {[$box xMax] == [$die xMax]} { return right }
+    return inside
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                if {$layer ne [dict get $target supply_pins]} {
+                    fail "supply pin $name on $layer, target [dict get $target supply_pins]"
+                }
+                continue
+            }
+            if {$layer ni [dict get $target pin_layers]} {
+                fail "pin $name on $layer, target [dict get $target pin_layers]"
+            }
+            if {[edge_of $box] ni [dict get $target pin_edges]} {
+                fail "pin $name on the [edge_of $box] edge, target [dict get $target pin_edges]"
+            }
+        }
+    }
+    if {!$supply && [llength [$bterm getBPins]] == 0} {
+        fail "pin $name is not placed"
+    }
+}
+
+# ============================================================================
+# Notch of the L outline
+# ============================================================================
+
+if {"notch" in [dict get $target pin_edges]} {
+    if {$notch eq ""} {
+        fail "no hard placement blockage marks the notch"
+    } else {
+        utl::info CHK 5 [format "notch %.1f x %.1f um" [um [$notch dx]] [um [$notch dy]]]
+        set blocked {}
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box xMin] == [$notch xMin] && [$box yMin] == [$notch yMin] &&
+                [$box xMax] == [$notch xMax] && [$box yMax] == [$notch yMax]} {
+                lappend blocked [[$box getTechLayer] getName]
+            }
+        }
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked} {
+                fail "the notch has no obstruction on [$layer getName]"
+            }
+        }
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin]} {
+                fail "row [$row getName] reaches into the notch"
+                break
+            }
+        }
+        foreach inst [$block getInsts] {
+            if {![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            if {[$box xMax] > [$notch xMin] && [$box yMax] > [$notch yMin]} {
+                fail "[$inst getName] lies in the notch"
+                break
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+set scan_net [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master]} {
+        fail "flop [$inst getName] is a plain $master"
+        continue
+    }
+    if {![string match SDFH* $master]} continue
+    incr scan_flops
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable eq "NULL"} {
+        fail "scan flop [$inst getName] has no scan enable"
+        continue
+    }
+    # Repair may buffer the enable: follow buffers back to the port
+    while {[$enable getId] != [$scan_net getId]} {
+        set driver ""
+        foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            fail "scan flop [$inst getName] takes SE from outside scan_en"
+            break
+        }
+        set enable [[$driver findITerm A] getNet]
+    }
+}
+utl::info CHK 4 "$scan_flops scan flops"
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set top_level [[[ord::get_db_tech] findLayer [dict get $target max_layer]] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op ni $layer_ops} continue
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+            fail "net [$net getName] routed on [$layer getName]"
+            break
+        }
+    }
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+
+if {$failures > 0} {
+    utl::error CHK 9 "$level floorplan check: $failures failures"
+}
+utl::info CHK 10 "$level floorplan check passed"
