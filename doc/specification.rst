@@ -368,9 +368,9 @@ straps.
    ============================  ===============================
    Item                          Value
    ============================  ===============================
-   Die                           SLICE_DIE
+   Die                           257.1 x 177.1 um (core 255.0 x 175.0 um)
    Starting utilization          54%
-   Macro halo                    SLICE_HALO
+   Macro halo                    2 um
    Routing layers                M1 to M6
    ============================  ===============================
 
@@ -394,10 +394,10 @@ Signals use M1 to M7, and M8 and M9 carry only power.
    ============================  ===============================
    Item                          Value
    ============================  ===============================
-   Bounding box (die)            TOP_DIE
-   Notch                         TOP_NOTCH
-   Slice channels                TOP_CHANNEL
-   Hub strip height              TOP_HUB
+   Bounding box (die)            779.0 x 435.2 um
+   Notch                         231.6 x 366.1 um at the north-east corner, 25.0% of the box
+   Slice channels                10.8 um
+   Hub strip height              68.0 um
    ============================  ===============================
 
 10 Power

@@ -12,8 +12,9 @@ Run
 ``signoff run --early`` on the top's synthesized netlist and on the slice's
 floorplan database, each with a configuration that names the two modes
 (``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``) and the
-fakeram views, and includes the locked limits. The configurations were kept
-in the build area, because ``signoff/LEVEL.toml`` is not written yet.
+fakeram views, and includes the locked limits. The first runs used
+configurations of the same content in the build area, before
+``signoff/LEVEL.toml`` existed.
 
 Top
 ===
@@ -71,9 +72,15 @@ passed every check that an early run makes (``SIGNOFF PARTIAL``: lock,
 placement of the taps, sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3,
 78,682 timed endpoints).
 
+``make early`` with ``signoff/irc_slice.toml`` as it stands still fails the
+slice on the missing port entries, and the top now fails ``constrained`` on
+the four ``g_queue[N].u_outq.hub_data[255]`` registers, which the slice's
+Liberty cannot reach because the slice ties ``out_data[255]`` low (see
+``top_place.rst``).
+
 Not checked
 ===========
 
 Slack, clock latencies and reference pins are judged only by a whole run.
-The top was run on its netlist without a Liberty view of the slice, so paths
-into and out of the slices were not judged.
+The first two top runs had no Liberty view of the slice, so paths into and
+out of the slices were judged only in the last one.

@@ -58,9 +58,9 @@ Fix
 
 ``swap_scan_flops`` (``flow/lib/flow.tcl``) now feeds the enable through one
 ``BUFx2`` for every 48 flops, grouped by register name so that a group tends
-to sit together. ``scan_en`` then drives 398 buffers, and ``repair_design``
-builds the tree above them after placement. The tree is rebuilt by location
-when the chains are stitched.
+to sit together. For 19,139 flops ``scan_en`` then drives 399 buffers, and
+``repair_design`` builds the tree above them after placement. The tree is
+rebuilt by location when the chains are stitched.
 
 .. table:: Placement stage before and after
 

@@ -18,6 +18,24 @@ sdc  = ["constraints/irc_slice.func.sdc"]
 name = "shift"
 sdc  = ["constraints/irc_slice.shift.sdc"]
 
+# Slice port budgets: a quarter of the period inside the slice
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.707]
+output_ns = [0.0, 0.707]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+# Tester ports in scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.sv"]

@@ -24,7 +24,26 @@ The design is not signed off. The RTL, the reference model, both benches and
 the flow through placement of both levels are in place. Routing, clock trees,
 GDS and the full sign-off run are open, as is the second-stepping ECO.
 
-TARGETS_TABLE
+The table gives each target against the measured result and the run that
+gave it. Placement figures are at SS with placement parasitics, ideal clocks,
+5% OCV and 28 ps uncertainty, and rest in part on typical-only SRAM views, so
+they are estimates.
+
+| Target | Required | irc_slice | irc_top | Run |
+|---|---|---|---|---|
+| Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | `signoff run --only bench`, workload runs |
+| Cells at synthesis (planned size) | 28,000 / 18,000 | 155,768 (pending: over the limit) | 24,135 own logic | `make synth-slice`, `make synth-top` (runs/synth_sizing.rst) |
+| `LANES` | 3 or 4 | 4 (3 takes about 14,600 cycles) | | runs/synth_sizing.rst |
+| Starting utilization of the slice | 54% | 54% | | `make floorplan-slice` |
+| Placed setup WNS / TNS at 943 ps | WNS no worse than -47 ps | +0.3 ps / 0.0 ps | +7.5 ps / 0.0 ps | `make place-slice`, `make place-top` |
+| Standard-cell area after placement | | 20,339 um2 (142,960 cells) | 6,361 um2 (36,615 cells with taps) | placed databases |
+| SLVT share after placement | at most 35% | 8.3% | 12.5% | placed databases |
+| Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | `make place-slice`, `make place-top` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | passes | 24 of 30 (pending) | `signoff run --only mutants` |
+| Hold, routing, IR drop, DRC, LVS, ECO | see requirements | not run | not run | |
+
+Open items are listed with their figures in [signoff/pending](signoff/pending).
+The top bench's `registers` run with seed 50 fails and stays in the run list.
 
 ## Layout of the repository
 
