@@ -48,7 +48,8 @@
       "+test=pauses +seed=17",
       "+test=reset +seed=18",
       "+test=error +seed=19",
-      "+test=config +seed=20"
+      "+test=config +seed=20",
+      "+test=long +seed=21"
     ],
     "timescale": "1ns/1ps"
   },

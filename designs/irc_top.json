@@ -66,6 +66,7 @@
       "+test=reset_core +seed=5",
       "+test=reset_reg +seed=6",
       "+test=reset_sweep +seed=7",
+      "+test=slot_config +seed=8",
       "+test=registers +seed=42",
       "+test=registers +seed=50"
     ],

@@ -413,6 +413,9 @@ def slots():
     config = (0x0400, 0x0100, 0x0200)
     for carrier in range(4):
         table.append(mixed_slot("cfg%d" % carrier, 500 + carrier, 4, config, (0.2, 0.9)))
+
+    # More than 16 subbands, for the upper bank addresses
+    table.append(mixed_slot("long", 600, 200))
     return table
 
 

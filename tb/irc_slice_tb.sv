@@ -23,6 +23,8 @@ module irc_slice_tb;
     localparam int STALL_LIMIT    = 40000;
     localparam int ERROR_LATENCY  = 64;
 
+    localparam int SUBBAND_CYCLES_MAX = 14500;
+
     // ------------------------------------------------------------------------
     // Clock
     // ------------------------------------------------------------------------
@@ -142,7 +144,7 @@ module irc_slice_tb;
     int  words_sent = 0;
     int  first_word_cycle = -1;
     bit  drive_enable = 1'b0;
-    bit  scramble_rbs = 1'b0;
+    bit  scramble_cfg = 1'b0;
     int  gap_percent = 0;
     int  pause_permille = 0;
     int  pause_max = 1;
@@ -214,15 +216,20 @@ module irc_slice_tb;
                 bad_word_cycle.push_back(cycle + 1);
             end
 
-            // cfg_rbs holds the slot's size in the cycle of its first word
+            // The configuration holds the slot's values in the cycle of its
+            // first word; with scramble_cfg it is random in every other word
             if (active_index == 0) begin
-                cfg_rbs = 9'(rbs);
+                cfg_rbs   = 9'(rbs);
+                cfg_load  = 16'(slot_load[active_slot]);
+                cfg_floor = 16'(slot_floor[active_slot]);
                 jobs_started++;
                 if (first_word_cycle < 0) begin
                     first_word_cycle = cycle + 1;
                 end
-            end else if (scramble_rbs) begin
-                cfg_rbs = 9'($urandom_range(511, 0));
+            end else if (scramble_cfg) begin
+                cfg_rbs   = 9'($urandom_range(511, 0));
+                cfg_load  = 16'($urandom_range(65535, 0));
+                cfg_floor = 16'($urandom_range(65535, 0));
             end
             in_credit--;
             words_sent++;
@@ -341,9 +348,6 @@ module irc_slice_tb;
         if (id < 0) begin
             return;
         end
-        if (slot_load[id] != int'(cfg_load) || slot_floor[id] != int'(cfg_floor)) begin
-            fail($sformatf("bench setup: slot %s needs other cfg_load or cfg_floor values", name));
-        end
         job_slot.push_back(id);
         job_flags.push_back(flags);
         job_arg.push_back(arg);
@@ -458,8 +462,9 @@ module irc_slice_tb;
 
     task automatic test_workload();
         int id;
+        int per_subband;
         gap_percent = 5;
-        scramble_rbs = 1'b1;
+        scramble_cfg = 1'b1;
         queue_size = 16;
         drain_stall_permille = 2;
         drain_stall_max = 40;
@@ -467,13 +472,17 @@ module irc_slice_tb;
         submit("wl0");
         check_busy_in_slot();
         wait_done("workload");
-        $display("FIGURE subband_cycles %0d", (last_word_cycle - first_word_cycle) / slot_subbands[id]);
+        per_subband = (last_word_cycle - first_word_cycle) / slot_subbands[id];
+        $display("FIGURE subband_cycles %0d", per_subband);
+        if (per_subband > SUBBAND_CYCLES_MAX) begin
+            fail($sformatf("%0d cycles per subband, above the limit of %0d", per_subband, SUBBAND_CYCLES_MAX));
+        end
         note($sformatf("%0d slice words from cycle %0d to cycle %0d", words_seen, first_word_cycle, last_word_cycle));
     endtask
 
     task automatic test_slots();
         gap_percent = 0;
-        scramble_rbs = 1'b1;
+        scramble_cfg = 1'b1;
         queue_size = 6;
         drain_percent = 30;
         drain_stall_permille = 10;
@@ -494,7 +503,7 @@ module irc_slice_tb;
     task automatic test_reset();
         int threshold;
         gap_percent = 3;
-        scramble_rbs = 1'b1;
+        scramble_cfg = 1'b1;
         drain_stall_permille = 5;
         drain_stall_max = 30;
         submit("ctl04");
@@ -545,12 +554,18 @@ module irc_slice_tb;
 
     task automatic test_config();
         gap_percent = 5;
-        cfg_load = 16'h0400;
-        cfg_floor = 16'h0100;
+        scramble_cfg = 1'b1;
         run_slots('{"cfg0", "cfg1", "cfg2", "cfg3"}, "load and floor");
-        cfg_load = 16'h0040;
-        cfg_floor = 16'h0010;
         run_slots('{"ctl07"}, "default load and floor");
+    endtask
+
+    // Subbands 16 and above of a long carrier
+    task automatic test_long();
+        gap_percent = 2;
+        scramble_cfg = 1'b1;
+        drain_stall_permille = 2;
+        drain_stall_max = 40;
+        run_slots('{"long"}, "long carrier");
     endtask
 
     // ------------------------------------------------------------------------
@@ -587,6 +602,7 @@ module irc_slice_tb;
             "reset":     test_reset();
             "error":     test_error();
             "config":    test_config();
+            "long":      test_long();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         finish();

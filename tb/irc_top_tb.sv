@@ -39,6 +39,8 @@ module irc_top_tb;
     localparam int STALL_LIMIT    = 40000;
     localparam int HOLD_NONE      = 32'h7FFF_FFFF;
 
+    localparam int SUBBAND_CYCLES_MAX = 14500;
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -209,6 +211,8 @@ module irc_top_tb;
     int  gap_percent = 0;
     int  ready_bias = 80;
     int  hold_from [4] = '{HOLD_NONE, HOLD_NONE, HOLD_NONE, HOLD_NONE};
+    int  word_limit [4] = '{HOLD_NONE, HOLD_NONE, HOLD_NONE, HOLD_NONE};
+    int  words_taken [4];
 
     function automatic void activate_jobs();
         for (int c = 0; c < 4; c++) begin
@@ -224,9 +228,10 @@ module irc_top_tb;
         end
     endfunction
 
-    // The last word of job number hold_from[c] and later ones is held back
+    // The last word of job number hold_from[c] and later ones is held back,
+    // and so is every word once words_taken[c] reaches word_limit[c]
     function automatic bit may_offer(int c);
-        if (!active[c]) begin
+        if (!active[c] || words_taken[c] >= word_limit[c]) begin
             return 1'b0;
         end
         return !(jobs_started[c] >= hold_from[c] && active_index[c] == active_words[c] - 1);
@@ -267,6 +272,7 @@ module irc_top_tb;
             job_start_cycle[c] = cycle + 1;
         end
         active_index[c]++;
+        words_taken[c]++;
         last_accept_cycle = cycle + 1;
         if (active_index[c] == active_words[c]) begin
             active[c] = 1'b0;
@@ -390,10 +396,17 @@ module irc_top_tb;
         end
     endfunction
 
+    // While out_freeze is set, out_ready is high only for the out_allow
+    // beats that a test releases
+    bit  out_freeze = 1'b0;
+    int  out_allow = 0;
+
     initial begin
         forever begin
             @(negedge core_clk);
-            if (stall_left > 0) begin
+            if (out_freeze) begin
+                out_ready = out_allow > 0;
+            end else if (stall_left > 0) begin
                 stall_left--;
                 out_ready = 1'b0;
             end else if (int'($urandom_range(999, 0)) < stall_permille) begin
@@ -404,6 +417,9 @@ module irc_top_tb;
             end
             if (out_valid && out_ready) begin
                 check_beat();
+                if (out_freeze) begin
+                    out_allow--;
+                end
             end
         end
     end
@@ -487,6 +503,24 @@ module irc_top_tb;
             end
             if (window && reg_reset_epoch > 0 && reg_ack) begin
                 fail("reg_ack high during register port reset");
+            end
+        end
+    end
+
+    // reg_rdata is 0 from the fourth rising edge after the pin falls, the
+    // power-on reset included, until an acknowledge loads it again
+    initial begin
+        bit cleared;
+        cleared = 1'b0;
+        forever begin
+            @(negedge reg_clk);
+            if (reg_ack) begin
+                cleared = 1'b0;
+            end else if (reg_pin_low && reg_edges - reg_fall_edges >= 4) begin
+                cleared = 1'b1;
+            end
+            if (cleared && reg_rdata !== 32'h0) begin
+                fail($sformatf("reg_rdata 0x%08x after the register port reset, expected 0", reg_rdata));
             end
         end
     end
@@ -785,6 +819,7 @@ module irc_top_tb;
             jobs_submitted[c] = jobs_started[c];
             dropped_expect[c] = 0;
             hold_from[c] = HOLD_NONE;
+            word_limit[c] = HOLD_NONE;
         end
         shadow_reset();
     endfunction
@@ -921,6 +956,9 @@ module irc_top_tb;
             end
         end
         $display("FIGURE subband_cycles %0d", worst);
+        if (worst > SUBBAND_CYCLES_MAX) begin
+            fail($sformatf("%0d cycles per subband, above the limit of %0d", worst, SUBBAND_CYCLES_MAX));
+        end
         note($sformatf("output rate: %0d beats in %0d cycles, %0.4f beats per cycle",
                        total_beats, final_beat_cycle - first_beat_cycle + 1,
                        real'(total_beats) / real'(final_beat_cycle - first_beat_cycle + 1)));
@@ -1003,6 +1041,112 @@ module irc_top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: configuration written while a slot's first word waits
+    // ------------------------------------------------------------------------
+
+    task automatic wait_input_quiet(int c, int quiet);
+        int taken;
+        int still;
+        taken = words_taken[c];
+        still = 0;
+        while (still < quiet) begin
+            @(negedge core_clk);
+            if (words_taken[c] != taken) begin
+                taken = words_taken[c];
+                still = 0;
+            end else begin
+                still++;
+            end
+        end
+    endtask
+
+    task automatic release_beats(int count);
+        out_allow += count;
+        wait (out_allow == 0);
+    endtask
+
+    // One released beat lets about one more word in, and a carrier's input
+    // settles within 300 cycles of it (one lane group of the solver)
+    task automatic step_to_limit(int c);
+        while (words_taken[c] < word_limit[c]) begin
+            release_beats(word_limit[c] - words_taken[c] > 8 ? word_limit[c] - words_taken[c] - 6 : 1);
+            wait_input_quiet(c, 300);
+        end
+        while (!in_ready[c]) begin
+            release_beats(1);
+            wait_input_quiet(c, 300);
+        end
+    endtask
+
+    // With the output frozen, the first slot fills the slice of carrier c,
+    // and its last six words are held until the distributor has drained.
+    // They then wait inside the slice, so the first word of the second slot
+    // waits in the distributor while LOAD and FLOOR are written, and the
+    // next word is taken after the writes. The setup checks fail the run if
+    // that order is not reached.
+    task automatic config_behind_slot(int c, string first_name, string second_name);
+        int first;
+        int second;
+        int base;
+        int last;
+        first  = load_slot(first_name);
+        second = load_slot(second_name);
+        base   = words_taken[c];
+        last   = base + slot_words[first];
+        out_freeze = 1'b1;
+        word_limit[c] = last - 6;
+        rbs_mid_slot = 1'b1;
+        submit_sized(c, first, JOB_EXCLUSIVE);
+        submit_sized(c, second, JOB_EXCLUSIVE);
+        rbs_mid_slot = 1'b0;
+
+        // Buffers full with the output frozen
+        do begin
+            wait_input_quiet(c, 400);
+        end while (words_taken[c] <= base + 12 * slot_rbs[first] + 8);
+        if (words_taken[c] >= last - 6) begin
+            fail($sformatf("bench setup: slot %s fits into carrier %0d with the output frozen", first_name, c));
+        end
+        step_to_limit(c);
+        word_limit[c] = last;
+        wait_input_quiet(c, 300);
+        while (!in_ready[c]) begin
+            release_beats(1);
+            wait_input_quiet(c, 300);
+        end
+
+        // First word of the second slot, then the writes and the next word
+        word_limit[c]++;
+        wait_input_quiet(c, 100);
+        if (words_taken[c] != last + 1 || !in_ready[c]) begin
+            fail($sformatf("bench setup: carrier %0d did not take the first word of slot %s alone", c, second_name));
+        end
+        reg_write_value(ADDR_LOAD, 'h0400);
+        reg_write_value(ADDR_FLOOR, 'h4000);
+        word_limit[c]++;
+        wait_input_quiet(c, 100);
+        if (words_taken[c] != last + 2 || in_ready[c]) begin
+            fail($sformatf("bench setup: the first word of slot %s on carrier %0d did not wait at the input", second_name, c));
+        end
+        reg_write_value(ADDR_LOAD, shadow_load);
+        reg_write_value(ADDR_FLOOR, shadow_floor);
+
+        word_limit[c] = HOLD_NONE;
+        out_freeze = 1'b0;
+        wait_done($sformatf("configuration written behind a waiting slot on carrier %0d", c));
+    endtask
+
+    task automatic test_slot_config();
+        set_enable('hF);
+        for (int c = 0; c < 4; c++) begin
+            config_behind_slot(c, "len06", "ctl01");
+        end
+        reg_expect(ADDR_LOAD, RESET_LOAD);
+        reg_expect(ADDR_FLOOR, RESET_FLOOR);
+        expect_dropped();
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: numerics
     // ------------------------------------------------------------------------
 
@@ -1038,8 +1182,8 @@ module irc_top_tb;
         set_enable('hF);
         fork
             run_carrier(0, '{"len01", "len07"});
-            run_carrier(1, '{"len11", "len09"});
-            run_carrier(2, '{"len10", "len06", "len03"});
+            run_carrier(1, '{"len10", "len09"});
+            run_carrier(2, '{"len11", "len06", "len03"});
             run_carrier(3, '{"len08", "len05", "len04", "len02"});
         join
         wait_done("subband lengths");
@@ -1480,6 +1624,7 @@ module irc_top_tb;
             "reset_reg":   test_reset_reg();
             "reset_sweep": test_reset_sweep();
             "registers":   test_registers();
+            "slot_config": test_slot_config();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         finish();

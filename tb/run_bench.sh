@@ -5,6 +5,7 @@
 #
 # Usage: tb/run_bench.sh [top|slice] [test]
 # The optional arguments restrict the runs to one bench and one +test value.
+# BUILD_JOBS sets the number of compile jobs (4 unless given).
 
 set -u
 cd "$(dirname "$0")/.."
@@ -21,6 +22,7 @@ TOP_RUNS=(
     "+test=reset_core +seed=5"
     "+test=reset_reg +seed=6"
     "+test=reset_sweep +seed=7"
+    "+test=slot_config +seed=8"
     "+test=registers +seed=42"
     "+test=registers +seed=50"
 )
@@ -36,6 +38,7 @@ SLICE_RUNS=(
     "+test=reset +seed=18"
     "+test=error +seed=19"
     "+test=config +seed=20"
+    "+test=long +seed=21"
 )
 
 only_bench=${1:-}
@@ -47,7 +50,7 @@ build() {
     local top=$1
     local dir=$BUILD/$2
     echo "building $top"
-    if ! verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module "$top" -Mdir "$dir" \
+    if ! verilator --binary --timing --timescale 1ns/1ps -j "${BUILD_JOBS:-4}" --top-module "$top" -Mdir "$dir" \
             -o "$top" tb/irc_tb_cases.sv "tb/$top.sv" rtl/*.sv sim/models/*.sv \
             > "$BUILD/logs/build_$2.log" 2>&1; then
         grep -E '%(Error|Warning)' "$BUILD/logs/build_$2.log" | head -20
