@@ -270,7 +270,7 @@ module irc_slice_tb;
         expected = slice_pool[beat_base[id] + expect_beat];
         if (out_data !== expected) begin
             fail($sformatf("slot %s word %0d: got %h, expected %h", slot_name[id], expect_beat,
-                           out_data[255:224], expected[255:224]));
+                           out_data, expected));
         end
         words_seen++;
         last_word_cycle = cycle + 1;
@@ -405,6 +405,32 @@ module irc_slice_tb;
         core_rst_n = 1'b1;
     endtask
 
+    // One shift cycle with every clock gate open as the reset starts. The
+    // monitors are off because a netlist shifts its flip-flops here, and the
+    // reset must clear whatever that leaves behind.
+    task automatic scan_reset();
+        monitor_enable = 1'b0;
+        @(negedge core_clk);
+        core_rst_n   = 1'b0;
+        drive_enable = 1'b0;
+        scan_en      = 1'b1;
+        scan_in      = 2'($urandom_range(3, 0));
+        @(negedge core_clk);
+        scan_en = 1'b0;
+        scan_in = '0;
+        repeat (RESET_CYCLES - 1) begin
+            @(negedge core_clk);
+        end
+        core_rst_n = 1'b1;
+        repeat (4) begin
+            @(negedge core_clk);
+        end
+        queue_words    = 0;
+        drain_stall    = 0;
+        monitor_enable = 1'b1;
+        drive_enable   = 1'b1;
+    endtask
+
     // out_valid must be low from four cycles into the reset until it ends
     initial begin
         int low_cycles;
@@ -537,6 +563,11 @@ module irc_slice_tb;
         drive_enable = 1'b1;
         submit("ctl06");
         wait_done("slot after reset during residuals");
+
+        // Shift cycle while idle
+        scan_reset();
+        submit("ctl09");
+        wait_done("slot after a shift cycle and reset");
     endtask
 
     task automatic test_error();
@@ -595,7 +626,7 @@ module irc_slice_tb;
             "workload":  test_workload();
             "slots":     test_slots();
             "numerics1": run_slots('{"rank1", "rank3", "weakant"}, "numerics");
-            "numerics2": run_slots('{"layers", "highamp", "lowamp"}, "numerics");
+            "numerics2": run_slots('{"layers", "highamp", "lowamp", "satbank", "satword"}, "numerics");
             "snr":       run_slots('{"snrfull", "snrshort"}, "known SNR");
             "short":     run_slots('{"len01", "len05"}, "short last subband");
             "pauses":    test_pauses();

@@ -64,20 +64,29 @@ module irc_top_tb;
         core_low  = real'(period_ps - period_ps / 2) / 1000.0;
         period_ns = real'(period_ps) / 1000.0;
         clocks_ready = 1'b1;
+    end
+
+    // The clocks change by nonblocking assignment so that a thread waking
+    // from a delay at an edge runs before the edge. Verilator otherwise loses
+    // the core_clk rising edge for the flip-flops on the ungated clock once
+    // that thread waits on core_clk. An initial block would turn these
+    // assignments into blocking ones, so the generators are always blocks.
+    always begin
+        wait (clocks_ready);
         forever begin
             #(core_low * 1ns);
-            core_clk = 1'b1;
+            core_clk <= 1'b1;
             #(core_high * 1ns);
-            core_clk = 1'b0;
+            core_clk <= 1'b0;
         end
     end
 
-    initial begin
+    always begin
         #(reg_offset_ns * 1ns);
         forever begin
-            reg_clk = 1'b1;
+            reg_clk <= 1'b1;
             #(reg_period_ns / 2.0 * 1ns);
-            reg_clk = 1'b0;
+            reg_clk <= 1'b0;
             #(reg_period_ns / 2.0 * 1ns);
         end
     end
