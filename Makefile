@@ -11,14 +11,22 @@ LANES       ?=
 SYNTH_DELAY ?= 700
 STOP_AFTER  ?=
 
+PYTHON_EXE ?= python3
+
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 YOSYS    := yosys
 
 SLICE := build/irc_slice
 TOP   := build/irc_top
 
-FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB  := flow/lib/flow.tcl flow/lib/kit.tcl flow/lib/scan.tcl
+CLOCK_LIB := flow/lib/clock.tcl
+VIEWS_LIB := flow/lib/views.tcl
 RTL_FILES := $(sort $(filter-out rtl/irc_clock_gate.sv,$(wildcard rtl/*.sv))) flow/cells/irc_clock_gate.sv
+
+# The slice reads only its own sources, so that a change at the top leaves
+# its database alone
+SLICE_RTL := $(sort $(filter-out rtl/irc_clock_gate.sv,$(shell grep -o '"rtl/[a-z0-9_]*\.sv"' designs/irc_slice.json | tr -d '"'))) flow/cells/irc_clock_gate.sv
 
 # ============================================================================
 # Content stamps
@@ -36,22 +44,46 @@ endef
 FORCE:
 
 # ============================================================================
+# Stream out
+# ============================================================================
+
+KIT      := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS  := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_64x256.lef
+SLICE_LEFS := $(KIT_LEFS) $(SRAM_LEFS)
+
+# The GDS of a level from its final DEF: a run-time copy of the kit's layer
+# technology with absolute LEF paths, then the kit's merge script. The
+# fakerams have no layout and stay empty cells.
+define stream
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	    --output $(2)/klayout.lyt --lef-files $(3) --reference-dir $(2)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/6_final.def \
+	    -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2)/6_final.part.gds -rd tech_file=$(2)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(2)/logs/6_gds.log 2>&1
+	@! grep -E '^\[ERROR' $(2)/logs/6_gds.log
+	mv $(2)/6_final.part.gds $@
+endef
+
+# ============================================================================
 # Slice
 # ============================================================================
 
 SLICE_SETUP := flow/irc_slice/setup.tcl $(FLOW_LIB)
 SLICE_FUNC  := constraints/irc_slice.func.sdc
+SLICE_SHIFT := constraints/irc_slice.shift.sdc
 
 $(SLICE)/stamps/synth: FORCE
-	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl,LANES=$(LANES) SYNTH_DELAY=$(SYNTH_DELAY))
+	$(call stamp,$(SLICE_RTL) flow/synth.tcl flow/lib/kit.tcl,LANES=$(LANES) SYNTH_DELAY=$(SYNTH_DELAY))
 
 $(SLICE)/1_synth.v: $(SLICE)/stamps/synth
 	@mkdir -p $(SLICE)/logs
 	DESIGN=irc_slice OUT_DIR=$(SLICE) LANES="$(LANES)" SYNTH_DELAY=$(SYNTH_DELAY) \
 	MACROS="fakeram_256x128 fakeram7_64x256" BLACKBOXES="" KEEP_MODULES="" \
-	RTL_FILES="$(RTL_FILES)" \
+	RTL_FILES="$(SLICE_RTL)" \
 	$(YOSYS) -c flow/synth.tcl > $(SLICE)/logs/1_synth.log
-	@grep -A4 'cells$$' $(SLICE)/reports/synth_summary.txt || true
+	@cat $(SLICE)/reports/synth_summary.txt
 
 $(SLICE)/stamps/floorplan: $(SLICE)/1_synth.v FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/floorplan.tcl $(SLICE_FUNC))
@@ -66,20 +98,51 @@ $(SLICE)/3_place.odb: $(SLICE)/stamps/place
 	STOP_AFTER=$(STOP_AFTER) $(OPENROAD) flow/irc_slice/place.tcl 2>&1 | tee $(SLICE)/logs/3_place.log | grep -E 'FLW|ERROR'
 	@if [ "$(STOP_AFTER)" = global_place ]; then cp $(SLICE)/3_global_place.odb $@; fi
 
-# Timing views of the placed slice, one corner per session
-$(SLICE)/stamps/abstract: $(SLICE)/3_place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) $(SLICE_FUNC))
+$(SLICE)/stamps/cts: $(SLICE)/3_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) $(CLOCK_LIB) flow/irc_slice/clock.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
+
+$(SLICE)/4_cts.odb: $(SLICE)/stamps/cts
+	$(OPENROAD) flow/irc_slice/clock.tcl 2>&1 | tee $(SLICE)/logs/4_cts.log | grep -E 'FLW|ERROR'
+
+$(SLICE)/stamps/global_route: $(SLICE)/4_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/route.tcl $(SLICE_FUNC))
+
+$(SLICE)/5_global_route.odb: $(SLICE)/stamps/global_route
+	$(OPENROAD) flow/irc_slice/route.tcl 2>&1 | tee $(SLICE)/logs/5_global_route.log | grep -E 'FLW|ERROR'
+
+$(SLICE)/stamps/route: $(SLICE)/5_global_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/detail_route.tcl)
+
+$(SLICE)/5_route.odb: $(SLICE)/stamps/route
+	$(OPENROAD) flow/irc_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_route.log | grep -E 'FLW|ERROR'
+
+$(SLICE)/stamps/final: $(SLICE)/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl $(SLICE_FUNC))
+
+$(SLICE)/6_final.odb: $(SLICE)/stamps/final
+	$(OPENROAD) flow/irc_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log | grep -E 'FLW|ERROR'
+
+$(SLICE)/6_final.gds: $(SLICE)/6_final.odb
+	$(call stream,irc_slice,$(SLICE),$(SLICE_LEFS),$(KIT_GDS))
+
+# Timing views of the routed slice, one corner per session
+$(SLICE)/stamps/abstract: $(SLICE)/6_final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) $(VIEWS_LIB) $(SLICE_FUNC))
 
 $(SLICE)/irc_slice.lef: $(SLICE)/stamps/abstract
 	for corner in SS TT FF; do \
-	    echo "source flow/irc_slice/setup.tcl; write_block_views irc_slice $(SLICE) $(SLICE_FUNC) $$corner $(SLICE)/3_place.odb" > $(SLICE)/views_$$corner.tcl; \
+	    echo "source flow/irc_slice/setup.tcl; source flow/lib/views.tcl; write_block_views irc_slice $(SLICE) $(SLICE_FUNC) $$corner $(SLICE)/6_final.odb" > $(SLICE)/views_$$corner.tcl; \
 	    CORNER=$$corner $(OPENROAD) $(SLICE)/views_$$corner.tcl 2>&1 | tee $(SLICE)/logs/views_$$corner.log | grep -E 'FLW|ERROR'; \
 	done
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice abstract-slice
 synth-slice:     $(SLICE)/1_synth.v
 floorplan-slice: $(SLICE)/2_floorplan.odb
 place-slice:     $(SLICE)/3_place.odb
+cts-slice:       $(SLICE)/4_cts.odb
+route-slice:     $(SLICE)/5_route.odb
+final-slice:     $(SLICE)/6_final.odb
+gds-slice:       $(SLICE)/6_final.gds
 abstract-slice:  $(SLICE)/irc_slice.lef
 
 # ============================================================================
@@ -88,6 +151,7 @@ abstract-slice:  $(SLICE)/irc_slice.lef
 
 TOP_SETUP := flow/irc_top/setup.tcl $(FLOW_LIB)
 TOP_FUNC  := constraints/irc_top.func.sdc
+TOP_SHIFT := constraints/irc_top.shift.sdc
 
 $(TOP)/stamps/synth: FORCE
 	$(call stamp,$(RTL_FILES) flow/synth.tcl flow/lib/kit.tcl,SYNTH_DELAY=$(SYNTH_DELAY))
@@ -98,7 +162,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth
 	MACROS="fakeram7_64x256 fakeram_256x128" BLACKBOXES="irc_slice" KEEP_MODULES="" \
 	RTL_FILES="$(RTL_FILES)" \
 	$(YOSYS) -c flow/synth.tcl > $(TOP)/logs/1_synth.log
-	@grep -A4 'cells$$' $(TOP)/reports/synth_summary.txt || true
+	@cat $(TOP)/reports/synth_summary.txt
 
 $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(SLICE)/irc_slice.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(SLICE)/irc_slice_*.lib) $(TOP_SETUP) flow/irc_top/floorplan.tcl $(TOP_FUNC))
@@ -112,10 +176,41 @@ $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(OPENROAD) flow/irc_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep -E 'FLW|ERROR'
 
-.PHONY: synth-top floorplan-top place-top
+$(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) $(CLOCK_LIB) flow/irc_top/clock.tcl $(TOP_FUNC) $(TOP_SHIFT))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(OPENROAD) flow/irc_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep -E 'FLW|ERROR'
+
+$(TOP)/stamps/global_route: $(TOP)/4_cts.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/route.tcl $(TOP_FUNC))
+
+$(TOP)/5_global_route.odb: $(TOP)/stamps/global_route
+	$(OPENROAD) flow/irc_top/route.tcl 2>&1 | tee $(TOP)/logs/5_global_route.log | grep -E 'FLW|ERROR'
+
+$(TOP)/stamps/route: $(TOP)/5_global_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/detail_route.tcl)
+
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(OPENROAD) flow/irc_top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log | grep -E 'FLW|ERROR'
+
+$(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl $(TOP_FUNC))
+
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(OPENROAD) flow/irc_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep -E 'FLW|ERROR'
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
+	$(call stream,irc_top,$(TOP),$(SLICE_LEFS) $(SLICE)/irc_slice.lef,$(KIT_GDS) $(SLICE)/6_final.gds)
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top gds-top
 synth-top:     $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top:     $(TOP)/3_place.odb
+cts-top:       $(TOP)/4_cts.odb
+route-top:     $(TOP)/5_route.odb
+final-top:     $(TOP)/6_final.odb
+gds-top:       $(TOP)/6_final.gds
 
 # ============================================================================
 # Checks
@@ -133,6 +228,10 @@ check-floorplan: $(SLICE)/3_place.odb
 	    grep -E '^\[ERROR CHK' $(SLICE)/logs/check_$$name.log; \
 	done
 
+.PHONY: check-floorplan-top
+check-floorplan-top: $(TOP)/3_place.odb
+	LEVEL=irc_top $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/logs/check_floorplan.log | grep -E 'CHK|ERROR'
+
 # The placement stage must stop on each damaged design of tests/cases
 .PHONY: check-place-stops
 check-place-stops: $(SLICE)/2_floorplan.odb
@@ -147,16 +246,19 @@ check-place-stops: $(SLICE)/2_floorplan.odb
 
 # Constraints and taps ahead of routing, for each level with a configuration
 .PHONY: early
-early:
+early: $(SLICE)/3_place.odb $(TOP)/1_synth.v
 	@ls signoff/irc_slice.toml signoff/irc_top.toml > /dev/null
-	signoff run signoff/irc_slice.toml --early $(SLICE)/3_place.odb
-	signoff run signoff/irc_top.toml --early $(TOP)/1_synth.v
+	status=0; \
+	signoff run signoff/irc_slice.toml --early $(SLICE)/3_place.odb || status=1; \
+	signoff run signoff/irc_top.toml --early $(TOP)/1_synth.v || status=1; \
+	exit $$status
 
 .PHONY: ci-flow
 ci-flow:
 	$(MAKE) place-slice STOP_AFTER=global_place
 	$(MAKE) check-place-stops
 	$(MAKE) check-floorplan STOP_AFTER=global_place
+	$(MAKE) synth-top
 	$(MAKE) early STOP_AFTER=global_place
 
 # ============================================================================

@@ -42,8 +42,10 @@ set_max_transition 150.0 [current_design]
 # Estimator and combiner ports on core_clk
 # ============================================================================
 
-set core_inputs  [get_ports {in_valid in_data* in_carrier* in_kind in_last out_ready scan_in*}]
-set core_outputs [get_ports {in_ready* out_valid out_data* out_exp* out_sinr* out_carrier* out_subband* out_tone* out_layer* out_last scan_out*}]
+set core_inputs  [get_ports {in_valid in_data* in_carrier* in_kind in_last out_ready
+                          scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {in_ready* out_valid out_data* out_exp* out_sinr* out_carrier* out_subband* out_tone* out_layer* out_last
+                          scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $core_inputs
 set_load 10.0 $core_outputs
@@ -52,8 +54,9 @@ set_load 10.0 $core_outputs
 # Register port on reg_clk
 # ============================================================================
 
-set reg_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set reg_outputs [get_ports {reg_ack reg_rdata*}]
+# The top's reg_clk scan chain takes scan_in[9] and drives scan_out[9]
+set reg_inputs  [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[9]}]
+set reg_outputs [get_ports {reg_ack reg_rdata* scan_out[9]}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $reg_inputs
 set_load 10.0 $reg_outputs
@@ -84,7 +87,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n reg_r
 
 # Both reset pins are asynchronous and enter two-stage synchronizers in their
 # own domain. The path to the first stage is bounded to one core period so
-# that the release lands within a cycle; it has no hold requirement.
+# that the release lands within a cycle.
 set_max_delay 943.0 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 # The reset pins have no hold requirement against either clock
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]

@@ -41,10 +41,13 @@ set_max_transition 150.0 [current_design]
 # Tester ports
 # ============================================================================
 
-set core_inputs  [get_ports {in_valid in_data* in_carrier* in_kind in_last out_ready scan_in*}]
-set core_outputs [get_ports {in_ready* out_valid out_data* out_exp* out_sinr* out_carrier* out_subband* out_tone* out_layer* out_last scan_out*}]
-set reg_inputs   [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set reg_outputs  [get_ports {reg_ack reg_rdata*}]
+set core_inputs  [get_ports {in_valid in_data* in_carrier* in_kind in_last out_ready
+                          scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_outputs [get_ports {in_ready* out_valid out_data* out_exp* out_sinr* out_carrier* out_subband* out_tone* out_layer* out_last
+                          scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+# The top's reg_clk scan chain takes scan_in[9] and drives scan_out[9]
+set reg_inputs   [get_ports {reg_req reg_write reg_addr* reg_wdata* scan_in[9]}]
+set reg_outputs  [get_ports {reg_ack reg_rdata* scan_out[9]}]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $core_inputs $reg_inputs]
 set_load 10.0 [concat $core_outputs $reg_outputs]

@@ -234,7 +234,10 @@ estimate and carries a 10% derate.
 5 Throughput
 ============
 
-A slice must finish a subband in at most 14,500 cycles. The lane operations
+A slot lasts 530,000 core cycles, and every last weight of a slot must leave
+``irc_top`` within 530,000 cycles of the slot's first accepted input word. A
+full 273-RB carrier has 23 subbands, so a slice must finish a subband in at
+most 14,500 cycles, which takes 333,500 cycles a carrier. The lane operations
 of a full 144-tone subband and the ideal cycle counts are given below,
 together with the cycles measured at four lanes in the workload runs of the
 slice bench and the top bench.
@@ -343,8 +346,13 @@ minimum reset lengths and the effect of each reset are given in
 --------
 
 The design has full scan with chains per clock domain, stitched by location
-after synthesis. Lockup latches sit where a chain crosses from one clock or
-level to another. The allocation of the scan ports is given in
+after global placement. Each slice has two chains on ``core_clk`` of about
+9,570 flip-flops each, which run straight from and to the top's scan ports.
+The top's own flip-flops form one chain on ``core_clk`` and one on
+``reg_clk``. No chain crosses from one clock to another, so no lockup latch is
+needed. The first stages of the synchronizers stay plain flip-flops outside
+every chain. ASAP7's scan flip-flop has only an inverted output, so every
+stage of a chain inverts. The allocation of the scan ports is given in
 ``doc/interface.rst``.
 
 9 Floorplan

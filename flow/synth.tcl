@@ -70,6 +70,7 @@ abc {*}$abc_args
 setundef -zero
 splitnets
 opt_clean -purge
+# One tie cell for every constant pin, so that no tie net crosses the block
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge

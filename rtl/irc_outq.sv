@@ -39,8 +39,10 @@ module irc_outq (
         end
     end
 
+    // Bit 255 of a slice word is reserved and always low, so it is not
+    // stored here
     always_ff @(posedge clk) begin
-        hub_data <= slice_data;
+        hub_data <= {1'b0, slice_data[254:0]};
     end
 
     // Writes take the port first because the slice cannot be stopped within

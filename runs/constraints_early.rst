@@ -72,11 +72,12 @@ passed every check that an early run makes (``SIGNOFF PARTIAL``: lock,
 placement of the taps, sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3,
 78,682 timed endpoints).
 
-``make early`` with ``signoff/irc_slice.toml`` as it stands still fails the
-slice on the missing port entries, and the top now fails ``constrained`` on
-the four ``g_queue[N].u_outq.hub_data[255]`` registers, which the slice's
-Liberty cannot reach because the slice ties ``out_data[255]`` low (see
-``top_place.rst``).
+With the port entries now in ``signoff/irc_slice.toml``, ``make early``
+passes the slice on its placed database (``SIGNOFF PARTIAL``: lock,
+placement 2 of 2, sdc 22 of 22, constrained 19 of 19, exceptions 3 of 3). The
+top fails ``constrained`` on the four ``g_queue[N].u_outq.hub_data[255]``
+registers, which the slice's Liberty cannot reach because the slice ties
+``out_data[255]`` low (see ``top_place.rst``).
 
 Not checked
 ===========

@@ -2,10 +2,8 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
 
-# Run from the project root:
-#   openroad -exit scripts/check_floorplan.tcl
-# LEVEL selects the level (irc_slice by default). CASE names a Tcl file of
-# tests/cases that damages the loaded design first; the check must then fail.
+# A case from tests/cases (CASE) damages the loaded design, and the check
+# must then fail
 
 set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "irc_slice"}]
 source flow/$level/setup.tcl
@@ -18,6 +16,9 @@ set targets [dict create \
     irc_slice [dict create \
         utilization    0.54 \
         max_place_util 0.75 \
+        max_slvt_share 0.35 \
+        plain_flops    {} \
+        chain_spread   0.02 \
         min_halo       2.0 \
         pin_edges      {bottom} \
         pin_layers     {M5} \
@@ -26,6 +27,9 @@ set targets [dict create \
         macro_rules    {fakeram_256x128 {R0 east} fakeram7_64x256 {MY west}}] \
     irc_top [dict create \
         max_place_util 0.75 \
+        max_slvt_share 0.35 \
+        plain_flops    {*sync.stage1*} \
+        chain_spread   1.0 \
         min_halo       2.0 \
         pin_edges      {bottom left notch} \
         pin_layers     {M4 M5} \
@@ -238,7 +242,7 @@ if {"notch" in [dict get $target pin_edges]} {
     if {$notch eq ""} {
         fail "no hard placement blockage marks the notch"
     } else {
-        utl::info CHK 5 [format "notch %.1f x %.1f um" [um [$notch dx]] [um [$notch dy]]]
+        utl::info CHK 5 [format "notch %.1f x %.1f um" [um [$notch getDX]] [um [$notch getDY]]]
         set blocked {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
@@ -279,7 +283,13 @@ set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} {
-        fail "flop [$inst getName] is a plain $master"
+        set allowed 0
+        foreach pattern [dict get $target plain_flops] {
+            if {[string match $pattern [$inst getName]]} { set allowed 1 }
+        }
+        if {!$allowed} {
+            fail "flop [$inst getName] is a plain $master"
+        }
         continue
     }
     if {![string match SDFH* $master]} continue
@@ -303,6 +313,116 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info CHK 4 "$scan_flops scan flops"
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# The driver of a net through buffers and inverters: an instance, a port
+# name, or "" when none is found
+proc chain_driver {net} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list port [$bterm getName]]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            return [list block [$inst getName]/[[$driver getMTerm] getName]]
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            return [list cell $inst]
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return {}
+        }
+    }
+    return {}
+}
+
+# Each own chain is traced back from its scan_out port to its scan_in port
+set chained [dict create]
+set lengths {}
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set length 0
+    set broken ""
+    set net [$bterm getNet]
+    while {1} {
+        if {$net eq "NULL"} {
+            set broken "an unconnected net"
+            break
+        }
+        lassign [chain_driver $net] kind object
+        if {$kind eq "port"} {
+            if {$object ne "scan_in\[$index\]"} {
+                set broken "port $object"
+            }
+            break
+        }
+        if {$kind eq "block"} {
+            set length -1
+            break
+        }
+        if {$kind ne "cell" || ![string match SDFH* [[$object getMaster] getName]]} {
+            set broken [expr {$kind eq "cell" ? "[$object getName]" : "no driver"}]
+            break
+        }
+        if {[dict exists $chained [$object getName]]} {
+            set broken "[$object getName] twice"
+            break
+        }
+        dict set chained [$object getName] $index
+        incr length
+        set net [[$object findITerm SI] getNet]
+    }
+    if {$broken ne ""} {
+        fail "chain $index ends at $broken after $length flops"
+    } elseif {$length >= 0} {
+        lappend lengths $length
+        utl::info CHK 11 "chain $index: $length flops"
+    }
+}
+if {[dict size $chained] != $scan_flops} {
+    fail "[expr {$scan_flops - [dict size $chained]}] scan flops are in no chain"
+}
+if {[llength $lengths] > 1} {
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    if {$longest - $shortest > [dict get $target chain_spread] * $longest} {
+        fail "chain lengths spread from $shortest to $longest"
+    }
+}
+
+# ============================================================================
+# Threshold flavours
+# ============================================================================
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {double($slvt) / max(1, $cells)}]
+utl::info CHK 7 [format "%d of %d cells SLVT (%.1f%%)" $slvt $cells [expr {100 * $share}]]
+if {$share > [dict get $target max_slvt_share]} {
+    fail [format "SLVT share %.1f%% above %.0f%%" [expr {100 * $share}] [expr {100 * [dict get $target max_slvt_share]}]]
+}
 
 # ============================================================================
 # Routing layers

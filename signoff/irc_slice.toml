@@ -50,3 +50,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and chained by location after placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["out_data[255]"]
+reason = "bit 255 of a slice word is reserved and always low (doc/interface.rst, slice word)"

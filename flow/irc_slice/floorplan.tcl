@@ -50,10 +50,9 @@ set buffers [macros_of fakeram7_64x256]
 if {[llength $banks] != 2 || [llength $buffers] != 2} {
     utl::error FLW 30 "expected two banks and two channel buffers"
 }
-set covariance_bank [lsearch -inline -regexp $banks {(?i)cov}]
-set factor_bank     [lsearch -inline -not -exact $banks $covariance_bank]
-if {$covariance_bank eq ""} {
-    lassign $banks covariance_bank factor_bank
+lassign $banks covariance_bank factor_bank
+if {[string match -nocase *fac* [$covariance_bank getName]]} {
+    lassign $banks factor_bank covariance_bank
 }
 lassign $buffers buffer_a buffer_b
 

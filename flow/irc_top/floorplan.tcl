@@ -248,7 +248,7 @@ pdngen
 
 # Synthesis buffers go first, repair_design sizes the nets after placement
 remove_buffers
-swap_scan_flops scan_en
+swap_scan_flops scan_en 48 $plain_flops
 global_connect
 
 check_supplies

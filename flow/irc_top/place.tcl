@@ -36,6 +36,12 @@ if {[info exists ::env(CASE)]} {
 # ============================================================================
 
 global_placement -timing_driven -density $place_density
+
+# Chains follow the flops' places, and every port that switches gets its
+# own buffer beside the pin
+stitch_scan_chains $scan_chains
+log_step scan_chains
+
 estimate_parasitics -placement
 report_stage global_place $report_dir
 log_step global_place
@@ -52,6 +58,7 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global_place"} {
 # The scan enable is held at 0 in functional mode, and repair_design leaves
 # constant nets alone: the case analysis is lifted while the enable tree is
 # buffered
+buffer_ports -inputs -outputs
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -28,9 +28,19 @@ set pin_spacing    2
 # Power grid
 # ============================================================================
 
-set rail_layers    {M1 M2}
-set strap_layers   {M5 M6 M7 M8 M9}
 set supply_pins    M9
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The slices' chains run straight from the top's ports, and the top's own
+# flops form one chain per clock. The synchronizers' first stages stay plain
+# flops, outside every chain.
+set scan_chains [dict create \
+    core_clk {{scan_in[8] scan_out[8]}} \
+    reg_clk  {{scan_in[9] scan_out[9]}}]
+set plain_flops {*sync.stage1*}
 
 # ============================================================================
 # Placement and routing
@@ -38,13 +48,10 @@ set supply_pins    M9
 
 set place_density  0.60
 
-# The reset pins are asynchronous and bounded by set_max_delay alone. The
-# slices' scan outputs and bit 255 of their words are tied low inside, so the
-# slice's timing model has no arc to them until the chains are stitched.
+# The reset pins are asynchronous and bounded by set_max_delay alone
 set unconstrained_allowed {
     core_rst_n reg_rst_n
     u_core_reset.u_sync.stage1_reg/D u_reg_reset.u_sync.stage1_reg/D
-    scan_out* g_queue*.u_outq.hub_data?255?_reg/D
 }
 set repair_tns     10
 set signal_layers  M2-M7

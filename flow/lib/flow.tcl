@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/kit.tcl
+source [file dirname [info script]]/scan.tcl
 
 set ::flow_start [clock milliseconds]
 set ::step_start $::flow_start
@@ -127,56 +128,6 @@ proc check_macros {} {
 }
 
 # ============================================================================
-# Scan
-# ============================================================================
-
-# Replace each QN flop by the scan flop of the same drive and flavour. Until
-# the chains are stitched, SI takes the flop's own QN, which keeps the shift
-# path as short as the stitched one will be. The enable reaches the flops in
-# groups of neighbouring register names, each behind a buffer: a single
-# enable net to every flop stalls repair_design in its Steiner estimates.
-proc swap_scan_flops {scan_enable {group_size 48}} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set enable_net [[$block findBTerm $scan_enable] getNet]
-    set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
-
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^DFFHQNx\d_ASAP7_75t_\w+$} [[$inst getMaster] getName]]} {
-            lappend flops [list [$inst getName] $inst]
-        }
-    }
-
-    set count 0
-    foreach entry [lsort -dictionary -index 0 $flops] {
-        lassign $entry name inst
-        if {$count % $group_size == 0} {
-            set group [expr {$count / $group_size}]
-            set group_net [odb::dbNet_create $block ${scan_enable}_group$group]
-            set buffer [odb::dbInst_create $block $buffer_master ${scan_enable}_buffer$group]
-            [$buffer findITerm A] connect $enable_net
-            [$buffer findITerm Y] connect $group_net
-        }
-        regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour
-        set nets {}
-        foreach pin {D CLK QN} {
-            dict set nets $pin [[$inst findITerm $pin] getNet]
-        }
-        odb::dbInst_destroy $inst
-        set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
-        foreach pin {D CLK QN} {
-            [$scan findITerm $pin] connect [dict get $nets $pin]
-        }
-        [$scan findITerm SI] connect [dict get $nets QN]
-        [$scan findITerm SE] connect $group_net
-        incr count
-    }
-    utl::info FLW 10 "$count flops swapped to scan flops, enable in groups of $group_size"
-    return $count
-}
-
-# ============================================================================
 # Reports
 # ============================================================================
 
@@ -204,25 +155,6 @@ proc log_step {step} {
 }
 
 # ============================================================================
-# Block views for the level above
-# ============================================================================
-
-# Liberty of one corner, and the LEF abstract once. The SDC is read without a
-# driving cell so that the top's own driver is not counted twice.
-proc write_block_views {design build_dir sdc corner odb} {
-    read_db $odb
-    set ::slice_views 1
-    read_sdc $sdc
-    set_wire_model
-    estimate_parasitics -placement
-    write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
-    if {$corner eq "SS"} {
-        write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
-    }
-    utl::info FLW 40 "$design views for $corner written from $odb"
-}
-
-# ============================================================================
 # Congestion at placement
 # ============================================================================
 
@@ -233,7 +165,7 @@ proc report_congestion {odb sdc signal_layers clock_layers report_dir} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set_global_routing_layer_adjustment [lindex [split $signal_layers -] 0]-[lindex [split $signal_layers -] 1] 0.3
     file mkdir $report_dir
-    global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt
+    global_route -allow_congestion -verbose -congestion_report_file $report_dir/congestion.rpt
     set_wire_model
     estimate_parasitics -global_routing
     report_stage global_route $report_dir

@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# route.tcl : irc_slice global route and repair on its estimates
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/4_cts.odb
+set func_sdc constraints/irc_slice.func.sdc
+
+set_cell_rules
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_model
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+log_step load
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Overflow stops the stage: detailed routing starts only from a clean guide
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route $report_dir
+log_step global_route
+
+# ============================================================================
+# Repair on routed estimates
+# ============================================================================
+
+set hold_margin 8
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns $repair_tns
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage global_route_repaired $report_dir
+write_db $build_dir/5_global_route.odb
+log_step repair

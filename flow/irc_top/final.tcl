@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# final.tcl : irc_top fill, extraction and hand-off files
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/5_route.odb
+set func_sdc constraints/irc_top.func.sdc
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set fill_cells     {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+                    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set physical_cells {TAPCELL* DECAP* FILLER*}
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+log_step fill
+
+# ============================================================================
+# Files
+# ============================================================================
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells $physical_cells $build_dir/6_final.v
+log_step write
+
+# ============================================================================
+# Extracted timing
+# ============================================================================
+
+set ::clock_tree_built 1
+read_constraints $func_sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+report_stage final $report_dir
+log_step extract

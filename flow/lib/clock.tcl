@@ -1,0 +1,172 @@
+# ----------------------------------------------------------------------------
+# clock.tcl : macro clock pins around the tree builder
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Clock pins of the named macros, taken off their nets: {instance pin net}
+proc detach_macro_clocks {masters} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $masters} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lappend detached [list $inst [[$iterm getMTerm] getName] $net]
+            $iterm disconnect
+        }
+    }
+    utl::info FLW 50 "[llength $detached] macro clock pins held off the tree"
+    return $detached
+}
+
+# The net above a tree's buffers and delay buffers: the clock net that the
+# tree builder was given
+proc tree_root_of {net} {
+    for {set depth 0} {$depth < 10000} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Each macro clock pin joins the output of the nearest tree buffer below its
+# own clock net that drives registers or clock gates, so that it stays on
+# the same gating and near the registers' insertion delay
+proc attach_macro_clocks {detached buffer_master} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf* [$inst getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set registers 0
+        foreach sink [$net getITerms] {
+            if {[[$sink getMTerm] getName] eq "CLK" && [regexp {^(SDFH|DFF|ICG)} [[[$sink getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers == 0} continue
+        lassign [$inst getLocation] x y
+        lappend leaves [list $x $y $net [[tree_root_of $net] getId]]
+    }
+    if {![llength $leaves]} {
+        utl::error FLW 51 "no tree buffer drives registers"
+    }
+    foreach entry $detached {
+        lassign $entry inst pin clock_net
+        set clock [$clock_net getId]
+        set iterm [$inst findITerm $pin]
+        lassign [$iterm getAvgXY] found px py
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            lassign $leaf x y net source
+            if {$source ne $clock} continue
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 53 "no tree buffer below [$clock_net getName] for [$inst getName]"
+        }
+
+        # A buffer of its own beside the pin keeps the long leaf wire off
+        # the macro's clock slew
+        set block [ord::get_db_block]
+        set name clkbuf_macro_[$inst getId]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $pin_net setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 52 [format "%s/%s behind its own buffer on %s, %.1f um from the tree buffer" [$inst getName] $pin \
+            [$best getName] [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+    }
+}
+
+proc report_clock_tree {report_dir} {
+    file mkdir $report_dir
+    set path $report_dir/clock_tree.rpt
+    report_clock_skew -digits 1 > $path
+    report_clock_latency -digits 1 >> $path
+    report_clock_properties >> $path
+}
+
+# The mean rise arrival at the registers' clock pins of one clock, with the
+# tree propagated
+proc mean_register_latency {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {^(SDFH|DFF)} $cell]} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# A macro's clock buffer gets more buffers ahead of it, a round at a time,
+# until the macro's clock pin is within the tolerance of the registers'
+# mean latency
+proc balance_macro_clocks {clock buffer_master tolerance {max_stages 12}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set target [mean_register_latency $clock]
+
+    # Macro clock pins and the head of each one's buffer chain
+    set chains {}
+    foreach buffer [$block getInsts] {
+        if {![string match clkbuf_macro_* [$buffer getName]]} continue
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+            if {[[$iterm getInst] getId] != [$buffer getId]} {
+                set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {[clock_source_of_net [[$buffer findITerm A] getNet]] ne $clock} continue
+        dict set chains $pin_name [list $buffer $buffer 0]
+    }
+
+    for {set round 0} {$round < $max_stages} {incr round} {
+        set added 0
+        dict for {pin_name chain} $chains {
+            lassign $chain buffer head stages
+            set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+            if {$arrival >= $target - $tolerance} continue
+            set name [$buffer getName]_delay$stages
+            set delay [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set input [[$head findITerm A] getNet]
+            [$head findITerm A] disconnect
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $net
+            [$head findITerm A] connect $net
+            $delay setLocation {*}[$head getLocation]
+            $delay setPlacementStatus PLACED
+            dict set chains $pin_name [list $buffer $delay [expr {$stages + 1}]]
+            incr added
+        }
+        if {$added == 0} break
+        estimate_parasitics -placement
+    }
+    dict for {pin_name chain} $chains {
+        utl::info FLW 54 [format "%s: %d delay buffers, %.1f ps against a register mean of %.1f ps" \
+            $pin_name [lindex $chain 2] [get_property [get_pins $pin_name] arrival_max_rise] $target]
+    }
+}

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl : top and slices timed as one netlist
+# ----------------------------------------------------------------------------
+
+# Run from the project root with sta:
+#   CORNER=SS MODE=func sta -exit scripts/flat_timing.tcl
+# SLICE_DIR and TOP_DIR name the build folders that hold 6_final.v and
+# 6_final.spef. CASE names a file of tests/cases that spoils the inputs.
+
+source flow/lib/kit.tcl
+
+set corner    [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode      [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "build/irc_slice"}]
+set top_dir   [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/irc_top"}]
+set slices    {u_slice0 u_slice1 u_slice2 u_slice3}
+set report    [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "$top_dir/reports/flat_${mode}_$corner.rpt"}]
+
+set failures 0
+proc fail {message} {
+    incr ::failures
+    puts "FAIL $message"
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+
+foreach path [list $slice_dir/6_final.v $slice_dir/6_final.spef $top_dir/6_final.v $top_dir/6_final.spef] {
+    if {![file readable $path]} {
+        puts "FLAT FAIL: missing $path"
+        exit 1
+    }
+}
+if {[info exists ::env(CASE)]} {
+    source $::env(CASE)
+}
+
+foreach lib [concat [kit_liberty $corner] [macro_liberty {fakeram_256x128 fakeram7_64x256}]] {
+    read_liberty $lib
+}
+read_verilog $slice_dir/6_final.v
+read_verilog $top_dir/6_final.v
+link_design irc_top
+
+read_spef $top_dir/6_final.spef
+foreach slice $slices {
+    read_spef -path $slice $slice_dir/6_final.spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/irc_top.$mode.sdc
+
+# ============================================================================
+# Annotation
+# ============================================================================
+
+set annotation [report_parasitic_annotation -report_unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    set unannotated -1
+}
+if {$unannotated != 0} {
+    fail "$unannotated drivers without parasitics"
+}
+
+# ============================================================================
+# Slack
+# ============================================================================
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set file [open $report w]
+puts $file "Flat timing, mode $mode, corner $corner"
+close $file
+report_checks -path_delay max -group_path_count 10 -digits 1 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 10 -digits 1 -format full_clock_expanded >> $report
+report_clock_skew -digits 1 >> $report
+
+# ============================================================================
+# Clock arrival at every register, top and slices
+# ============================================================================
+
+# Insertion delay is the rise arrival at each register's clock pin, late
+# and early; the spread is the latest late less the earliest early
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    set name [get_name [lindex $clocks 0]]
+    set late  [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
+        fail "no clock arrival at [get_full_name $pin]"
+        continue
+    }
+    set level [expr {[string match u_slice* [get_full_name $pin]] ? "slice" : "top"}]
+    dict lappend arrivals "$name $level" [list $early $late]
+}
+if {![dict size $arrivals]} {
+    fail "no register clock pins found"
+}
+set file [open $report a]
+dict for {key values} $arrivals {
+    set earliest [tcl::mathfunc::min {*}[lmap value $values {lindex $value 0}]]
+    set latest   [tcl::mathfunc::max {*}[lmap value $values {lindex $value 1}]]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + ([lindex $value 0] + [lindex $value 1]) / 2.0}]
+    }
+    set line [format "CLOCK %-16s %6d pins, insertion %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+        $key [llength $values] $earliest $latest [expr {$sum / [llength $values]}] [expr {$latest - $earliest}]]
+    puts $line
+    puts $file $line
+}
+close $file
+
+puts [format "FLAT %s %s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $mode $corner $setup $tns $hold]
+if {$setup < 0} {
+    fail [format "setup slack %.1f ps" $setup]
+}
+if {$hold < 0} {
+    fail [format "hold slack %.1f ps" $hold]
+}
+if {$failures > 0} {
+    puts "FLAT FAIL"
+    exit 1
+}
+puts "FLAT PASS"
