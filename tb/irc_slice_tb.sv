@@ -34,6 +34,7 @@ module irc_slice_tb;
     real  core_low;
     logic core_clk = 1'b0;
     int   cycle = 0;
+    int   core_rises_sent = 0;
 
     initial begin
         int period_ps;
@@ -46,6 +47,7 @@ module irc_slice_tb;
         forever begin
             #(core_low * 1ns);
             core_clk = 1'b1;
+            core_rises_sent++;
             #(core_high * 1ns);
             core_clk = 1'b0;
         end
@@ -53,6 +55,25 @@ module irc_slice_tb;
 
     always @(posedge core_clk) begin
         cycle <= cycle + 1;
+    end
+
+    // Every rising edge that the generator makes must reach a process on the
+    // clock (lost-edge guard). The plusarg lose_edge=N leaves edge N out of
+    // the count, so that the guard can be seen to fail.
+    int core_rises_seen = 0;
+    int lose_edge = 0;
+    bit core_edge_lost = 1'b0;
+
+    initial begin
+        void'($value$plusargs("lose_edge=%d", lose_edge));
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_edge_lost && core_rises_seen + 1 == lose_edge) begin
+            core_edge_lost = 1'b1;
+        end else begin
+            core_rises_seen++;
+        end
     end
 
     function automatic real now_ns();
@@ -453,6 +474,17 @@ module irc_slice_tb;
 
     task automatic finish();
         errors += load_errors;
+
+        // Lost-edge guard, compared in the middle of a low phase where no
+        // edge is on its way, and printed past the cap on failures
+        @(negedge core_clk);
+        #(core_low / 2.0 * 1ns);
+        if (core_rises_seen != core_rises_sent) begin
+            errors++;
+            $display("BENCH FAIL at %0.3f ns: lost-edge guard: %0d core_clk rising edges generated, %0d seen",
+                     now_ns(), core_rises_sent, core_rises_seen);
+        end
+
         if (error_pulses != bad_words) begin
             fail($sformatf("%0d sts_error pulses for %0d bad words", error_pulses, bad_words));
         end

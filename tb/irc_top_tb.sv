@@ -53,6 +53,8 @@ module irc_top_tb;
     logic      core_clk = 1'b0;
     logic      reg_clk = 1'b0;
     bit        clocks_ready = 1'b0;
+    int        core_rises_sent = 0;
+    int        reg_rises_sent = 0;
 
     initial begin
         int period_ps;
@@ -76,6 +78,7 @@ module irc_top_tb;
         forever begin
             #(core_low * 1ns);
             core_clk <= 1'b1;
+            core_rises_sent++;
             #(core_high * 1ns);
             core_clk <= 1'b0;
         end
@@ -85,6 +88,7 @@ module irc_top_tb;
         #(reg_offset_ns * 1ns);
         forever begin
             reg_clk <= 1'b1;
+            reg_rises_sent++;
             #(reg_period_ns / 2.0 * 1ns);
             reg_clk <= 1'b0;
             #(reg_period_ns / 2.0 * 1ns);
@@ -108,6 +112,35 @@ module irc_top_tb;
     always @(posedge reg_clk) begin
         reg_edges <= reg_edges + 1;
         last_reg_edge <= now_ns();
+    end
+
+    // Every rising edge that the generators make must reach a process on its
+    // clock (lost-edge guard). The plusarg lose_edge=N leaves edge N of both
+    // clocks out of the count, so that the guard can be seen to fail.
+    int core_rises_seen = 0;
+    int reg_rises_seen = 0;
+    int lose_edge = 0;
+    bit core_edge_lost = 1'b0;
+    bit reg_edge_lost = 1'b0;
+
+    initial begin
+        void'($value$plusargs("lose_edge=%d", lose_edge));
+    end
+
+    always @(posedge core_clk) begin
+        if (!core_edge_lost && core_rises_seen + 1 == lose_edge) begin
+            core_edge_lost = 1'b1;
+        end else begin
+            core_rises_seen++;
+        end
+    end
+
+    always @(posedge reg_clk) begin
+        if (!reg_edge_lost && reg_rises_seen + 1 == lose_edge) begin
+            reg_edge_lost = 1'b1;
+        end else begin
+            reg_rises_seen++;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -899,8 +932,29 @@ module irc_top_tb;
     // Finish
     // ------------------------------------------------------------------------
 
+    // The counts are compared in the middle of a low phase of each clock,
+    // where no edge is on its way. The verdict bypasses the cap on printed
+    // failures.
+    task automatic check_edges();
+        @(negedge core_clk);
+        #(core_low / 2.0 * 1ns);
+        if (core_rises_seen != core_rises_sent) begin
+            errors++;
+            $display("BENCH FAIL at %0.3f ns: lost-edge guard: %0d core_clk rising edges generated, %0d seen",
+                     now_ns(), core_rises_sent, core_rises_seen);
+        end
+        @(negedge reg_clk);
+        #(reg_period_ns / 4.0 * 1ns);
+        if (reg_rises_seen != reg_rises_sent) begin
+            errors++;
+            $display("BENCH FAIL at %0.3f ns: lost-edge guard: %0d reg_clk rising edges generated, %0d seen",
+                     now_ns(), reg_rises_sent, reg_rises_seen);
+        end
+    endtask
+
     task automatic finish();
         errors += load_errors;
+        check_edges();
         note($sformatf("%0d SINR beats checked against floating point, worst error %0.3f of the bound",
                        sinr_checks, sinr_worst));
         if (errors == 0) begin

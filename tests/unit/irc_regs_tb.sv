@@ -57,22 +57,33 @@ module irc_regs_tb;
     // ------------------------------------------------------------------------
 
     int seed = 1;
+    int core_phase;
+    bit clocks_ready = 1'b0;
 
     initial begin
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));
         end
-        #($urandom % 10000);
+        core_phase = $urandom % 10000;
+        clocks_ready = 1'b1;
+    end
+
+    // The clocks change by nonblocking assignment. A thread that wakes from
+    // a random delay at a clock edge and then waits on that clock would
+    // otherwise make Verilator lose the edge for the flip-flops. The
+    // generators are always blocks because Verilator turns nonblocking
+    // assignments in an initial block into blocking ones.
+    always begin
+        wait (clocks_ready);
+        #(core_phase);
         forever begin
-            #CORE_HALF_LOW core_clk = 1'b1;
-            #CORE_HALF_HIGH core_clk = 1'b0;
+            #CORE_HALF_LOW core_clk <= 1'b1;
+            #CORE_HALF_HIGH core_clk <= 1'b0;
         end
     end
 
-    initial begin
-        forever begin
-            #REG_HALF reg_clk = ~reg_clk;
-        end
+    always begin
+        #REG_HALF reg_clk <= ~reg_clk;
     end
 
     // ------------------------------------------------------------------------
