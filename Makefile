@@ -269,3 +269,9 @@ ci-flow:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# Every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks; takes hours
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff.sh

@@ -22,11 +22,11 @@ named by their plusargs (``tb/irc_top_tb.sv`` and ``tb/irc_slice_tb.sv``).
    ====  ==========================================  =========  ==========================================  ==========================================
    R1    One registered ready for four carriers:     serious    One registered ready per carrier            Top bench workload (interleaved carriers)
          a word for a full slice stops the port                 (``in_ready[3:0]``); FIFOs sized for the    and disabled-carrier runs; slot-level run
-         for every carrier, and a disabled carrier              ready round trip; a disabled carrier's      (section 3)
+         for every carrier, and a disabled carrier              ready round trip; a disabled carrier's      (runs/slot_level.rst)
          stops it for good                                      words are accepted, dropped and counted
-   R2    Clock gates closed during synchronous       serious    Every clock gate is held open while its     Four-state reset simulation; core reset in
-         reset leave gated registers unknown or                 domain's reset is asserted; the minimum     the covariance phase followed by a checked
-         stale                                                  reset length counts the gate latch          slot (top bench reset run)
+   R2    Clock gates closed during synchronous       serious    Every clock gate is held open while its     Four-state reset run (runs/slot_level.rst);
+         reset leave gated registers unknown or                 domain's reset is asserted; the minimum     core reset in the covariance phase, then a
+         stale                                                  reset length counts the gate latch          checked slot (top bench reset run)
    R3    Rank-one R gives zero pivots; a 20 dB       serious    Load after normalization as a fraction of   Model and bench: rank-one, rank-3 and
          weaker antenna gives a magnitude 10 L21                Dmax; pivot floor before the reciprocal;    weak-antenna subbands (numerics runs)
                                                                 L in Q4.11
@@ -54,6 +54,7 @@ named by their plusargs (``tb/irc_top_tb.sv`` and ``tb/irc_slice_tb.sv``).
                                                                 sizing parameter; the counts and the
                                                                 choice are recorded
    R12   The short last subband dilutes the          moderate   Full 144-tone subbands in the sustained     Workload run; slot-level run
+                                                                                                            (runs/slot_level.rst)
          throughput figure                                      run
    ====  ==========================================  =========  ==========================================  ==========================================
 

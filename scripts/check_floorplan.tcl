@@ -49,7 +49,7 @@ proc fail {message} {
 # Design
 # ============================================================================
 
-read_db $build_dir/3_place.odb
+read_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build_dir/3_place.odb"}]
 if {[info exists ::env(CASE)]} {
     utl::info CHK 2 "applying $::env(CASE)"
     source $::env(CASE)
@@ -108,7 +108,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
-    if {[$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [regexp {^(DECAP|FILLER)} [$master getName]]} continue
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed_util [expr {$cell_area / $free_area}]
@@ -412,7 +412,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER} || [regexp {^(DECAP|FILLER)} [$master getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt

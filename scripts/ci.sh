@@ -26,8 +26,8 @@ step() {
 }
 
 # Function checks of both levels
-step signoff_irc_slice signoff run signoff/irc_slice.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_irc_slice
-step signoff_irc_top   signoff run signoff/irc_top.toml --only lock,design,bench,mutants -j "$THREADS" --out build/signoff/ci_irc_top
+step signoff_irc_slice signoff run signoff/irc_slice.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_irc_slice
+step signoff_irc_top   signoff run signoff/irc_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out build/signoff/ci_irc_top
 
 # Unit benches
 step unit_slice_datapath bash tests/unit/run_unit.sh

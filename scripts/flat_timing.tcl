@@ -51,6 +51,10 @@ foreach slice $slices {
 set ::clock_tree_built 1
 read_sdc constraints/irc_top.$mode.sdc
 
+# The slices' banks have typical views only, as in the slice's own SDC
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
 # ============================================================================
 # Annotation
 # ============================================================================

@@ -23,6 +23,11 @@ log_step load
 # their own, early against the flops; they join the register tree after
 set sram_clocks [detach_macro_clocks $macros]
 
+# Left to the tree builder, the slices' insertion delay is matched by chains
+# of delay buffers on the top's registers (500 ps of skew in a trial); their
+# clock pins are taken off the same way and fed early from the root
+set slice_clocks [detach_macro_clocks irc_slice]
+
 set clock_root_buffer      BUFx24_ASAP7_75t_L
 set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size     24
@@ -37,6 +42,7 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 attach_macro_clocks $sram_clocks $macro_clock_buffer
+attach_block_clocks $slice_clocks BUFx12f_ASAP7_75t_L
 repair_clock_nets
 log_step clock_tree_synthesis
 
@@ -66,7 +72,12 @@ report_stage cts_unrepaired $report_dir
 set hold_margin 8
 
 repair_timing -setup -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
+
+# The top's tree spreads over 500 ps, so hold repair can run out of its
+# buffer allowance; what is left stays in the reports
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
+    utl::warn FLW 57 "hold repair stopped: $message"
+}
 detailed_placement
 estimate_parasitics -placement
 log_step repair_func
@@ -75,7 +86,9 @@ log_step repair_func
 # in the shift mode alone
 read_constraints $shift_sdc
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
+    utl::warn FLW 57 "hold repair stopped: $message"
+}
 detailed_placement
 log_step repair_shift
 

@@ -170,3 +170,35 @@ proc balance_macro_clocks {clock buffer_master tolerance {max_stages 12}} {
             $pin_name [lindex $chain 2] [get_property [get_pins $pin_name] arrival_max_rise] $target]
     }
 }
+
+# Hardened blocks carry their own tree, so their clock pins join the output
+# of the root buffer through a buffer of their own, early enough that the
+# block's insertion delay lands its registers near the top's
+proc attach_block_clocks {detached buffer_master} {
+    set block [ord::get_db_block]
+    foreach entry $detached {
+        lassign $entry inst pin clock_net
+        set root ""
+        foreach iterm [$clock_net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$load getMaster] getName]]} {
+                set root [[$load findITerm Y] getNet]
+            }
+        }
+        if {$root eq ""} {
+            utl::error FLW 55 "no root buffer on [$clock_net getName] for [$inst getName]"
+        }
+        set iterm [$inst findITerm $pin]
+        lassign [$iterm getAvgXY] found px py
+        set name clkbuf_block_[$inst getId]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
+        set pin_net [odb::dbNet_create $block ${name}_net]
+        $pin_net setSigType CLOCK
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm Y] connect $pin_net
+        $iterm connect $pin_net
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 56 "[$inst getName]/$pin on [$root getName] behind its own buffer"
+    }
+}

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh : every level to GDS, the sign-off command and own checks
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+mkdir -p build/signoff_all
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "build/signoff_all/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name ($((SECONDS - start)) s), last lines of build/signoff_all/$name.log:"
+        tail -n 15 "build/signoff_all/$name.log"
+    fi
+    grep -E '^(PASS|FAIL|OPEN|ERROR) |^SIGNOFF|^figures|^(FLAT|SCAN|CLOCK) ' "build/signoff_all/$name.log" | sed 's/^/    /' || true
+}
+
+# Slice to GDS and its views, then its sign-off
+step build_slice     make gds-slice abstract-slice THREADS="$THREADS"
+step signoff_slice   signoff run signoff/irc_slice.toml -j "$THREADS"
+step floorplan_slice env DB=build/irc_slice/6_final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+step scan_slice      scripts/scan_shift.sh irc_slice build/irc_slice/6_final.v
+
+# Top to GDS, then its sign-off
+step build_top       make gds-top THREADS="$THREADS"
+step signoff_top     signoff run signoff/irc_top.toml -j "$THREADS"
+step floorplan_top   env LEVEL=irc_top DB=build/irc_top/6_final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
+step scan_top        scripts/scan_shift.sh irc_top build/irc_top/6_final.v build/irc_slice/6_final.v
+
+# Flat timing of both netlists, every mode and corner
+for mode in func shift; do
+    for corner in SS TT FF; do
+        step "flat_${mode}_$corner" env MODE=$mode CORNER=$corner sta -exit scripts/flat_timing.tcl
+    done
+done
+
+# Whole slots and the four-state reset
+step slot    scripts/slot_run.sh
+step reset_x scripts/reset_x.sh
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
