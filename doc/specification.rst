@@ -442,3 +442,24 @@ transition of 150 ps on data nets. The budgets at the ports are listed below.
    reg_clk to core_clk crossings     one core_clk period (943 ps) by
                                      ``set_max_delay``
    ================================  ==========================================
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit cdbedc0, the last commit that changed ``rtl/``.
+From then on an RTL change needs a reason from a report, a review finding or
+a failing test. The outlines are fixed with it, as listed below.
+
+.. table:: Outlines at RTL freeze
+
+   ============================  ==========================================
+   Item                          Value
+   ============================  ==========================================
+   Slice die                     256.986 x 177.120 um, 45,517 um2
+   Slice starting utilization    54% (synthesized cell area with scan
+                                 flip-flops over the rows outside the
+                                 macros and their halos)
+   Top bounding box (die)        779.004 x 435.240 um, 339,053 um2
+   Top L outline                 the box less the 231.6 x 366.1 um notch,
+                                 about 254,260 um2
+   ============================  ==========================================

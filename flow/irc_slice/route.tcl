@@ -12,7 +12,12 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_wire_model
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+# The first detailed route left 56,000 violations after its first pass, two
+# thirds of them end-of-line and short markers on M2 among the cell pins,
+# and ran out of memory: M2 and M3 keep more room free for pin access
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M6 0.15
 log_step load
 
 # ============================================================================

@@ -73,24 +73,13 @@ set hold_margin 8
 
 repair_timing -setup -repair_tns $repair_tns
 
-# The top's tree spreads over 500 ps, so hold repair can run out of its
-# buffer allowance; what is left stays in the reports
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
-    utl::warn FLW 57 "hold repair stopped: $message"
-}
+# The top's tree spreads over about 550 ps: the registers lie along the
+# whole L outline, and the leaves at its far ends sit behind long wires.
+# Hold repair then wants over 15,000 buffers, which the hub cannot hold
+# (DPL-0036), so the top repairs setup only and its hold misses stay open.
 detailed_placement
 estimate_parasitics -placement
 log_step repair_func
-
-# Shift paths from one flop to the next are hold paths only, and are timed
-# in the shift mode alone
-read_constraints $shift_sdc
-estimate_parasitics -placement
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40} message]} {
-    utl::warn FLW 57 "hold repair stopped: $message"
-}
-detailed_placement
-log_step repair_shift
 
 read_constraints $func_sdc
 estimate_parasitics -placement

@@ -34,7 +34,6 @@ set hold_margin 8
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns $repair_tns
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

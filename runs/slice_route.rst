@@ -1,0 +1,66 @@
+.. ---------------------------------------------------------------------------
+.. slice_route.rst : slice clock tree, global and detailed routing
+.. ---------------------------------------------------------------------------
+
+=====================================
+Slice clock tree and routing
+=====================================
+
+The placed slice (``make place-slice``, WNS -0.2 ps with ideal clocks) went
+through ``make cts-slice`` and ``make route-slice`` at eight threads. Figures
+are at SS, functional mode, with placement or global-route parasitics.
+
+Clock tree
+==========
+
+The first tree put the four SRAMs behind the leaves of gated lane and
+sequencer clocks, which is functionally wrong (an SRAM would stop with its
+neighbour's gate). The macro clock pins are now taken off before
+``clock_tree_synthesis`` and joined after it to the nearest buffer below
+their own clock net. On ``core_clk`` that net only feeds clock gates, and the
+nearest such buffer was 116 to 200 um away, so each SRAM has a buffer of its
+own beside its pin. The registers sit behind clock gates and reach a mean
+latency of 400 ps while the SRAM pins came in at 230 ps, which left the
+address and data paths into the banks at -155 ps. The clock stage therefore
+adds delay buffers ahead of each SRAM buffer until the pin is within 25 ps of
+the registers' mean.
+
+.. table:: SRAM clock pins after balancing (log of ``4_cts``)
+
+   =====================  =============  ============
+   SRAM                   Delay buffers  Latency (ps)
+   =====================  =============  ============
+   u_factor_bank          7              390.7
+   u_cov_bank             7              405.0
+   u_buffer_a             0              446.8
+   u_buffer_b             0              455.2
+   =====================  =============  ============
+
+``report_clock_skew`` then gave 313 to 458 ps of latency (144 ps of skew
+between the FIFO and the buffer SRAM). Repair after the tree inserted 2,021
+hold buffers in the functional mode and 54 in the shift mode.
+
+.. table:: Setup after each stage
+
+   ================================  =========  ===========
+   Stage                             WNS (ps)   TNS (ps)
+   ================================  =========  ===========
+   Tree, before repair               -99.2      -15,211
+   Tree, repaired                    -21.4      -33.1
+   Global route, before repair       -45.3      -11,674
+   Global route, repaired            -17.3      -104.1
+   ================================  =========  ===========
+
+The worst path after the tree runs from a lane register to ``scan_out[1]``,
+the end of chain 1, which meets the port budget of a quarter period only
+with the chain's last flop near the port. Global route finished without
+overflow at a layer adjustment of 0.25 on M2 to M6.
+
+Detailed route
+==============
+
+The first attempt stopped at once: ``detailed_route`` no longer takes
+``-bottom_routing_layer`` (DRT-0509). Detailed routing is now a stage of its
+own that starts from the saved global route. Its first iteration took 50
+minutes at eight threads and 30 GB, and left 55,983 violations; later
+iterations were still running when this record was written.

@@ -1,0 +1,68 @@
+.. ---------------------------------------------------------------------------
+.. top_clock.rst : top-level clock tree trials
+.. ---------------------------------------------------------------------------
+
+=====================================
+Top clock tree
+=====================================
+
+The top was placed and given its tree against slice views written from the
+slice's post-tree database (``4_cts``, placement parasitics) while the slice
+was still in routing. The routed slice's views replace them at sign-off.
+
+Slices on the tree builder
+==========================
+
+Left to ``clock_tree_synthesis``, the slices' clock pins are macro sinks
+with their insertion delay from the Liberty model, and the builder matches it
+with chains of delay buffers on the top's register tree. With views of the
+placed slice (ideal clocks inside, 8.3 ns of clock-tree path in the model)
+it inserted over 2,400 BUFx24 delay buffers. With the post-tree views the
+register tree spread from 578 to 1,065 ps (487 ps of skew). The slices'
+clock pins are now taken off before the tree is built and fed from the root
+buffer's output, each behind a BUFx12f beside its pin.
+
+Spread of the register tree
+===========================
+
+Without the slices the tree still spread from 508 to 1,093 ps. A path to
+the latest register (``u_dist.g_carrier[0].u_fifo.write_data[13]_reg``)
+reads, in the tree builder's own trial session:
+
+.. code-block:: text
+
+     2   52.2  213.2   84.4 1027.4 ^ core_clk (in)
+     1   10.5   27.4   55.7 1083.2 ^ delaybuf_75_core_clk/Y (BUFx24_ASAP7_75t_L)
+     ... four more delay buffers, 165 ps
+     9  102.6   76.5   52.1 1573.1 ^ clkbuf_4_11_0_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+    11   10.5   52.5  445.7 2018.8 ^ clkbuf_leaf_96_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+
+The 29 clock gates form a macro tree of their own, and the builder pads the
+ungated registers' tree with five delay buffers to match it; one branch
+drives 103 fF over a long wire, which costs 446 ps before the leaf. The
+registers lie along the whole L outline, from the distributor's FIFOs at the
+notch to the queues on the south edge, 350 um and more from ``core_clk`` on
+the south edge.
+
+.. table:: Trials of the tree builder's options (trial sessions, same placement)
+
+   ================================================  ==================  ==========
+   Options beside the buffer list                    Latency (ps)        Skew (ps)
+   ================================================  ==================  ==========
+   sink clustering (flow setting)                    508 to 1,093        585
+   sink clustering, balance levels                   661 to 1,238        578
+   balance levels, clusters of 30 within 100 um      575 to 1,320        745
+   clusters within 80 um, buffers every 60 um        572 to 1,282        710
+   no sink clustering                                728 to 1,417        689
+   sink clustering, macro clusters of 4 in 60 um     647 to 1,240        593
+   ================================================  ==================  ==========
+
+None helped, so the flow setting stays. Hold repair after this tree found
+4,205 endpoints, inserted 15,434 buffers without finishing (RSZ-0060) and
+left a placement that ``detailed_placement`` could not legalize (DPL-0036).
+The top's clock stage therefore repairs setup only, and its hold misses stay
+open: after the tree the top reads WNS -107.9 ps, TNS -2,515 ps at SS.
+
+Next step: a designed trunk from ``core_clk`` to the three register groups
+(distributor, hub, register port) with the gated trees hung from its taps,
+and registers of one group placed closer together.

@@ -20,30 +20,41 @@ are recorded in [runs/](runs/).
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, both benches and
-the flow through placement of both levels are in place. Routing, clock trees,
-GDS and the full sign-off run are open, as is the second-stepping ECO.
+The design is not signed off. The RTL is frozen at commit cdbedc0
+(specification section 12). Both benches pass, with coverage and mutant
+checks in CI, and the slot-level, four-state reset and scan shift checks
+pass on the RTL and the placed netlists. Both levels have clock trees;
+the slice is in routing and the top has a tree with 585 ps of skew and open
+hold misses. GDS, the full sign-off runs, flat timing and the second-stepping
+ECO are still open.
 
 The table gives each target against the measured result and the run that
-gave it. Placement figures are at SS with placement parasitics, ideal clocks,
-5% OCV and 28 ps uncertainty, and rest in part on typical-only SRAM views, so
-they are estimates.
+gave it. Figures before routing rest on placement or global-route
+parasitics and on typical-only SRAM views, so they are estimates.
 
 | Target | Required | irc_slice | irc_top | Run |
 |---|---|---|---|---|
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | `signoff run --only bench`, workload runs |
-| Cells at synthesis (planned size) | 28,000 / 18,000 | 155,768 (pending: over the limit) | 24,135 own logic | `make synth-slice`, `make synth-top` (runs/synth_sizing.rst) |
-| `LANES` | 3 or 4 | 4 (3 takes about 14,600 cycles) | | runs/synth_sizing.rst |
+| Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | `scripts/slot_run.sh` (runs/slot_level.rst) |
+| Cells at synthesis (planned size) | 28,000 / 18,000 | 155,768 (pending: over the limit) | 24,135 own logic | runs/synth_sizing.rst |
+| Cells in the post-tree netlist, buffers and ties aside | at most 84,000 (1.5 x limit) | 127,540 (pending) | | `signoff --only size` on `4_cts` |
+| `LANES` | 3 or 4 | 4 | | runs/synth_sizing.rst |
 | Starting utilization of the slice | 54% | 54% | | `make floorplan-slice` |
-| Placed setup WNS / TNS at 943 ps | WNS no worse than -47 ps | +0.3 ps / 0.0 ps | +7.5 ps / 0.0 ps | `make place-slice`, `make place-top` |
-| Standard-cell area after placement | | 20,339 um2 (142,960 cells) | 6,361 um2 (36,615 cells with taps) | placed databases |
-| SLVT share after placement | at most 35% | 8.3% | 12.5% | placed databases |
-| Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | `make place-slice`, `make place-top` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 with the failing seed-50 run left out (pending) | `signoff run --only mutants` |
-| Hold, routing, IR drop, DRC, LVS, ECO | see requirements | not run | not run | |
+| Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | +0.7 ps / 0 | `make place-slice`, `make place-top` |
+| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -107.9 ps / -2,515 ps | `make cts-slice`, `make cts-top` (runs/slice_route.rst, runs/top_clock.rst) |
+| Setup WNS / TNS at global route, repaired | 0 | -17.3 ps / -104 ps (first attempt) | | runs/slice_route.rst |
+| Clock latency / skew (`report_clock_skew`) | | 313 to 458 ps / 144 ps | 508 to 1,093 ps / 585 ps | `4_cts` reports |
+| Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | `signoff run --only coverage` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` |
+| Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass | 10 chains, pass | `scripts/scan_shift.sh` on placed netlists |
+| Four-state reset | no unknown control output | | pass | `scripts/reset_x.sh` |
+| Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | specification section 12 |
+| Routing, hold, IR drop, DRC, LVS, flat timing, ECO | see requirements | not finished | not run | |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
-The top bench's `registers` run with seed 50 fails and stays in the run list.
+The nine surviving mutants are listed in the mutant check's notes; probes in
+scratch copies of the RTL found none of them reaching an output, which is
+reasoning and simulation, not proof.
 
 ## Layout of the repository
 
@@ -56,7 +67,7 @@ The top bench's `registers` run with seed 50 fails and stays in the run list.
 | tests/ | Unit benches (tests/unit) and generated vectors and check inputs (tests/cases) |
 | constraints/ | SDC by level and mode (func, shift) |
 | flow/ | Yosys and OpenROAD Tcl flow: library, and setup, floorplan, place, clock and ECO files per level |
-| scripts/ | Project checks (floorplan and scan targets) |
+| scripts/ | Project checks: floorplan and scan targets, scan shift, flat timing, slot-level and four-state runs, CI and sign-off sets |
 | designs/, signoff/ | Sign-off configuration per level; the `*.limits.toml` files are the specification's limits |
 | doc/, runs/ | Specification, interface, review record, run records |
 
@@ -64,14 +75,14 @@ The top bench's `registers` run with seed 50 fails and stays in the run list.
 
 The project needs the installed sign-off command `signoff` (the project's
 sign-off: only its SIGNOFF PASS signs a level off), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, Python 3 and the ASAP7 platform at
+OpenROAD, KLayout (stream-out), Verilator, Icarus Verilog, Python 3 and the ASAP7 platform at
 `$FLOW_HOME/platforms/asap7`. No file of the kit is copied into the
 repository.
 
 ## Commands
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks on both levels, the unit
+command's lock, design, bench, coverage and mutant checks on both levels, the unit
 benches, the flow of `irc_slice` through global placement with its entry
 checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies), the floorplan and scan check with its failure
@@ -79,8 +90,13 @@ cases, and `signoff run --early` on both levels.
 
 | Command | Does |
 |---|---|
-| `make ci` | The CI set above, about 40 minutes |
+| `make ci` | The CI set above, about 45 minutes |
 | `make place-slice`, `make place-top` | Synthesis, floorplan and placement of a level (`THREADS=4` by default) |
-| `make abstract-slice` | LEF abstract and Liberty of the placed slice, one corner a session |
+| `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route, fill and extraction, GDS of the slice; `-top` targets alike |
+| `make abstract-slice` | LEF abstract and Liberty of the routed slice, one corner a session |
+| `make signoff` | Every level to GDS, `signoff run` on each level, and the project's checks (`scripts/signoff.sh`); takes hours |
+| `scripts/scan_shift.sh LEVEL NETLIST...` | Scan shift through every chain of a netlist; `tests/scan/run_scan.sh` adds its failure cases |
+| `scripts/slot_run.sh`, `scripts/reset_x.sh` | Whole slots against the 530,000-cycle bound; four-state reset run |
+| `CORNER=SS MODE=func sta -exit scripts/flat_timing.tcl` | Top and slices timed as one netlist with their SPEFs, with clock insertion per level |
 | `tb/run_bench.sh` | Both benches outside the sign-off command |
 | `tests/unit/run_unit.sh` and siblings | Unit benches |
