@@ -49,6 +49,9 @@ hold buffers in the functional mode and 54 in the shift mode.
    Tree, repaired                    -21.4      -33.1
    Global route, before repair       -45.3      -11,674
    Global route, repaired            -17.3      -104.1
+   Second global route (M2 0.55,     -40.3      -9,694
+   M3 0.40, M4 to M6 0.15)
+   Second global route, repaired     -10.9      -43.7
    ================================  =========  ===========
 
 The worst path after the tree runs from a lane register to ``scan_out[1]``,
@@ -62,5 +65,18 @@ Detailed route
 The first attempt stopped at once: ``detailed_route`` no longer takes
 ``-bottom_routing_layer`` (DRT-0509). Detailed routing is now a stage of its
 own that starts from the saved global route. Its first iteration took 50
-minutes at eight threads and 30 GB, and left 55,983 violations; later
-iterations were still running when this record was written.
+minutes at eight threads and left 55,983 violations, two thirds of them on
+M2, as the router's summary shows:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   3703      0    776      0    272
+   Metal Spacing      244      0   1378      0   3685      0    347
+   Recheck             17      0   7726      0   5337      0   1401
+   Short                0      1   5131    154    836     39    423
+   eolKeepOut           0      0  19596      0   2622      0   1145
+
+The second pass was killed by the kernel for memory at 44 GB (the machine has
+47 GB). Global route now keeps more of M2 and M3 free, which also met timing
+better after repair, and detailed routing runs at six threads.

@@ -7,20 +7,30 @@ Implementation runs
 ======================================
 
 Every run that decided something is listed below with its record. Timing is
-at SS in functional mode with ideal clocks. Hold is the worst hold slack with
-ideal clocks, before any hold repair. Area is the standard-cell area with scan
-flops at synthesis.
+at SS in functional mode, with ideal clocks up to placement and propagated
+clocks from the clock tree on. Hold is the worst hold slack before any hold
+repair, or n/a where it was not read. Area is the standard-cell area with
+scan flops at synthesis. Overflow and DRC count are those of global and
+detailed routing.
 
 .. table:: Runs
 
-   ======================  =========  ==================  =========  ========  =========  ==========  =====  ===========
-   Record                  Level      Stage reached       WNS (ps)   TNS (ps)  Hold (ps)  Overflow    DRC    Area (um2)
-   ======================  =========  ==================  =========  ========  =========  ==========  =====  ===========
-   synth_sizing            both       synthesis           n/a        n/a       n/a        n/a         n/a    18,966
-   slice_scan_enable       irc_slice  global placement,   n/a        n/a       n/a        n/a         n/a    20,513
-                                      stopped after 36
-                                      min
-   constraints_early       both       early sign-off      n/a        n/a       n/a        n/a         n/a    n/a
-   slice_place             irc_slice  placement           +0.3       0         -4.4       0           n/a    20,495
-   top_place               irc_top    placement           +7.5       0         -4.0       not run     n/a    4,778
-   ======================  =========  ==================  =========  ========  =========  ==========  =====  ===========
+   ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
+   Record                  Level      Stage reached               WNS (ps)   TNS (ps)  Hold (ps)    Overflow    DRC          Area (um2)
+   ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
+   synth_sizing            both       synthesis                   n/a        n/a       n/a          n/a         n/a          18,966
+   slice_scan_enable       irc_slice  global placement, stopped   n/a        n/a       n/a          n/a         n/a          20,513
+                                      after 36 min
+   constraints_early       both       early sign-off              n/a        n/a       n/a          n/a         n/a          n/a
+   slice_place             irc_slice  placement                   +0.3       0         -4.4         0           n/a          20,495
+   top_place               irc_top    placement                   +7.5       0         -4.0         not run     n/a          4,778
+   slice_route             irc_slice  clock tree                  -21.4      -33.1     n/a          n/a         n/a          20,495
+   slice_route             irc_slice  global route at 0.25;       -17.3      -104.1    n/a          0           55,983       20,495
+                                      detailed route killed for                                                 after 1
+                                      memory                                                                    pass
+   slice_route             irc_slice  global route, M2 0.55 and   -10.9      -43.7     n/a          0           n/a          20,495
+                                      M3 0.40
+   slot_level              irc_top    RTL, whole slots            n/a        n/a       n/a          n/a         n/a          n/a
+   top_clock               irc_top    clock tree, setup repair    -107.9     -2,515    misses open  n/a         n/a          4,778
+                                      only
+   ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
