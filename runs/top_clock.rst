@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. top_clock.rst : top-level clock tree trials
+.. top_clock.rst : top-level clock tree and global route trials
 .. ---------------------------------------------------------------------------
 
 =====================================
-Top clock tree
+Top clock tree and global route
 =====================================
 
 The top was placed and given its tree against slice views written from the
@@ -63,6 +63,33 @@ left a placement that ``detailed_placement`` could not legalize (DPL-0036).
 The top's clock stage therefore repairs setup only, and its hold misses stay
 open: after the tree the top reads WNS -107.9 ps, TNS -2,515 ps at SS.
 
-Next step: a designed trunk from ``core_clk`` to the three register groups
+Global route
+============
+
+``make route-top`` on this tree was stopped after 45 minutes in global
+routing without a result (the stage allows no overflow). A trial with
+``-allow_congestion -verbose`` showed the resources below and then kept
+running extra rounds, turning off the non-default rule of clock nets to
+relieve congestion, first on the gated entry clocks of the distributor's
+FIFOs (``u_dist.g_carrier[3].u_fifo.g_entry[*].entry_clk``) and later on the
+root net. It was stopped after 20 minutes to free memory for the slice's
+detailed route, so no overflow figure or congestion map was read.
+
+.. code-block:: text
+
+   M2         Horizontal    2608227       1877144          28.03%
+   M3         Vertical      3149388       2337589          25.78%
+   M4         Horizontal    2433918       1807741          25.73%
+   M5         Vertical      2419038       1784226          26.24%
+   M6         Horizontal    1821996       1238356          32.03%
+   M7         Vertical      1810716       1221897          32.52%
+
+The congestion sits at the distributor beside the notch, where four
+carriers' 256-bit FIFO entries and the buses to the slices meet, and on the
+buses that reach the north slices' pins through the 10.8 um channel between
+the slice rows. The top's routing stays open.
+
+Next steps: a congestion map of the distributor; the north slices' buses
+assigned to M7 over the south slices; a designed trunk from ``core_clk`` to the three register groups
 (distributor, hub, register port) with the gated trees hung from its taps,
 and registers of one group placed closer together.

@@ -23,10 +23,11 @@ are recorded in [runs/](runs/).
 The design is not signed off. The RTL is frozen at commit cdbedc0
 (specification section 12). Both benches pass, with coverage and mutant
 checks in CI, and the slot-level, four-state reset and scan shift checks
-pass on the RTL and the placed netlists. Both levels have clock trees;
-the slice is in routing and the top has a tree with 585 ps of skew and open
-hold misses. GDS, the full sign-off runs, flat timing and the second-stepping
-ECO are still open.
+pass on the RTL and the placed netlists. Both levels have clock trees.
+The slice is in detailed routing after a first attempt ran out of memory.
+The top's tree spreads over 585 ps with its hold misses open, and its global
+route did not converge (runs/top_clock.rst). GDS, the full sign-off runs,
+flat timing and the second-stepping ECO are still open.
 
 The table gives each target against the measured result and the run that
 gave it. Figures before routing rest on placement or global-route
