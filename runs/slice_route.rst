@@ -80,3 +80,23 @@ M2, as the router's summary shows:
 The second pass was killed by the kernel for memory at 44 GB (the machine has
 47 GB). Global route now keeps more of M2 and M3 free, which also met timing
 better after repair, and detailed routing runs at six threads.
+
+The second detailed route, from the global route with more room on M2 and
+M3, left 41,218 violations after its first pass (55,983 before), still
+mostly end-of-line keep-outs on M2 among the cell pins. The pass took 50
+minutes at six threads and peaked near 40 GB:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4
+   EOL                  0      0   2145      0    335      0    240
+   Metal Spacing      293      0    829      0   2638      0    660
+   Recheck             10      0   6878      0   4379      0   1421
+   Short                0      2   2361     55    255     19    846
+   eolKeepOut           0      0  14484      0   1114      0   1077
+
+Its later passes were still running when the run was ended, so the slice has
+no routed database yet. The M2 markers sit among the pins of dense rows; the
+next attempt should pad the cells that crowd M2 pin access or spread them
+(cell padding at detailed placement) rather than only reserve more of M2 in
+global route.
