@@ -63,6 +63,43 @@ left a placement that ``detailed_placement`` could not legalize (DPL-0036).
 The top's clock stage therefore repairs setup only, and its hold misses stay
 open: after the tree the top reads WNS -107.9 ps, TNS -2,515 ps at SS.
 
+Sinks of the tree, by the project's clock report
+================================================
+
+``scripts/clock_report.tcl`` on ``build/irc_top/4_cts.odb`` (func mode, SS,
+placement parasitics) measured the rise arrivals at every sink:
+
+.. code-block:: text
+
+   clock     sinks    count early_min  late_max      mean    spread
+   core_clk  flop      8920     508.2    1092.7     798.4     511.3
+   core_clk  sram         4     712.9     858.7     831.2      44.7
+   core_clk  block        4     316.2     471.4     392.8     113.9
+   reg_clk   flop        65      70.7      84.2      83.5       1.6
+
+A trace of three clock paths in a trial session (same database and
+parasitics) gives the causes of the spread:
+
+- The distributor's FIFO entries are gated, one clock gate an entry, and an
+  entry's 256 flops are spread by placement over 180 um (carrier 3, entry 2:
+  from y = 66 um to y = 249 um). The gate's own tree starts with its root
+  buffer 183 um from the gate and runs back through four long-wire buffers:
+  318 ps from the gate's input to the leaf buffer, 1,093 ps in all. Carrier
+  0's first entry, placed together, reaches its flops at 711 ps.
+- The builder balances the clock gates, which it treats as sinks with the
+  latency of their own trees, against that late branch with chains of delay
+  buffers: the output stage's gate (``u_scale.u_gate_output``) sits behind
+  twelve ``BUFx24`` delay buffers, 330 ps, and its flops are clocked at
+  866 ps.
+- ``core_clk`` enters at x = 405 um on the south edge and reaches the root
+  buffer at (265, 130) um through four wire buffers, 194 ps common to all.
+
+The spread is therefore set by the placement of the gated FIFO entries and
+by the balancing chains, not by the buffer list. The fix is in placement
+and the tree together: each FIFO entry's flops kept near their gate (a
+region or a cluster for each carrier's FIFO), then the gates' trees
+balanced without the chains. Neither is done in this run.
+
 Global route
 ============
 

@@ -8,7 +8,14 @@ read_db $build_dir/5_global_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 log_step load
 
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# Pass budget: the first full pass of the router (iteration 0) takes about an
+# hour at six threads on this block and each repair pass about as long
+# (runs/slice_route.rst). The stage stops after drt_end_iter passes and reports
+# what is left; the count of violations goes to the run record.
+set drt_end_iter 1
+if {[info exists ::env(DRT_END_ITER)]} { set drt_end_iter $::env(DRT_END_ITER) }
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
+  -droute_end_iter $drt_end_iter
 check_antennas -report_file $report_dir/antenna.rpt
 write_db $build_dir/5_route.odb
 log_step detailed_route

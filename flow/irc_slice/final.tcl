@@ -11,8 +11,14 @@ set func_sdc constraints/irc_slice.func.sdc
 # Fill
 # ============================================================================
 
-set fill_cells     {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill of each threshold flavour: the filler placer fills each gap with the
+# implant of its neighbours (DPL-0050 without the L and SL sets)
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${master}_ASAP7_75t_$vt
+    }
+}
 set physical_cells {TAPCELL* DECAP* FILLER*}
 
 filler_placement $fill_cells
