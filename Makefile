@@ -130,10 +130,14 @@ $(SLICE)/stamps/abstract: $(SLICE)/6_final.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) $(VIEWS_LIB) $(SLICE_FUNC))
 
 $(SLICE)/irc_slice.lef: $(SLICE)/stamps/abstract
+	status=0; pids=""; \
 	for corner in SS TT FF; do \
 	    echo "source flow/irc_slice/setup.tcl; source flow/lib/views.tcl; write_block_views irc_slice $(SLICE) $(SLICE_FUNC) $$corner $(SLICE)/6_final.odb" > $(SLICE)/views_$$corner.tcl; \
-	    CORNER=$$corner $(OPENROAD) $(SLICE)/views_$$corner.tcl 2>&1 | tee $(SLICE)/logs/views_$$corner.log | grep -E 'FLW|ERROR'; \
-	done
+	    (CORNER=$$corner $(OPENROAD) $(SLICE)/views_$$corner.tcl > $(SLICE)/logs/views_$$corner.log 2>&1) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -hE 'FLW|ERROR' $(SLICE)/logs/views_*.log; \
+	exit $$status
 
 .PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice final-slice gds-slice abstract-slice
 synth-slice:     $(SLICE)/1_synth.v

@@ -100,3 +100,32 @@ no routed database yet. The M2 markers sit among the pins of dense rows; the
 next attempt should pad the cells that crowd M2 pin access or spread them
 (cell padding at detailed placement) rather than only reserve more of M2 in
 global route.
+
+The third detailed route restarted from the same global route with a
+budget of two passes (``-droute_end_iter 1``) at six threads. The first
+pass again left 41,218 violations (58 minutes, pin access 13 minutes
+before it); the second pass took 76 minutes, peaked at 44 GB and left
+6,043:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+   Corner Spacing       0      1      0      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    194      0     36      0      7
+   EOL                  0    431      0     62      0    100      0      3      0
+   Metal Spacing       76    100      0   1101      0    106      0      2      0
+   Recheck              2    331      0    324      0     54      0      1      0
+   Short                0    184      4     27      1    121      1      4      0
+   eolKeepOut           0   2121      0    235      0    402      0     12      0
+
+That database was lost: the stage's Tcl file was edited (a comment) while
+the stage ran, OpenROAD reads its script as it goes, and the command after
+``detailed_route`` was read from the shifted file and failed
+(``Ambiguous command name "e"``) before ``write_db``. Stage scripts are not
+touched while their stage runs.
+
+The fourth detailed route runs the first pass only (``drt_end_iter 0``, at
+twelve threads), so that fill, GDS, the views and the sign-off run can
+follow in the same session; its violations are the slice's DRC figure until
+a route with more passes replaces it. The second pass above shows what one
+more pass gains (41,218 to 6,043).

@@ -8,11 +8,12 @@ read_db $build_dir/5_global_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 log_step load
 
-# Pass budget: the first full pass of the router (iteration 0) takes about an
-# hour at six threads on this block and each repair pass about as long
-# (runs/slice_route.rst). The stage stops after drt_end_iter passes and reports
-# what is left; the count of violations goes to the run record.
-set drt_end_iter 1
+# Pass budget: the router counts its passes from 0 and stops after pass
+# drt_end_iter. On this block the first pass took 58 minutes at six threads
+# and left 41,218 violations; the second took 76 minutes and left 6,043
+# (runs/slice_route.rst). The stage runs the first pass only and reports what
+# is left; the count of violations goes to the run record.
+set drt_end_iter 0
 if {[info exists ::env(DRT_END_ITER)]} { set drt_end_iter $::env(DRT_END_ITER) }
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
   -droute_end_iter $drt_end_iter

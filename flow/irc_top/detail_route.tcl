@@ -8,9 +8,9 @@ read_db $build_dir/5_global_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 log_step load
 
-# Pass budget as in the slice's stage: the router stops after drt_end_iter
-# passes and reports what is left (runs/top_route.rst)
-set drt_end_iter 3
+# Pass budget as in the slice's stage: the router stops after pass
+# drt_end_iter (counted from 0) and reports what is left
+set drt_end_iter 1
 if {[info exists ::env(DRT_END_ITER)]} { set drt_end_iter $::env(DRT_END_ITER) }
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1 \
   -droute_end_iter $drt_end_iter

@@ -27,28 +27,39 @@ log_step load
 # Global route
 # ============================================================================
 
-# The stage ends after 30 rounds of congestion repair and keeps what overflow
-# is left, which is reported (congestion.rpt and the log's overflow table):
+# The tree's nets lose their non-default rule (double spacing) before
+# routing: with it, the router's congestion rounds took it off a few clock
+# nets at a time, five rounds of 2 to 7 minutes for each few, and had not
+# ended after 25 minutes (runs/top_clock.rst).
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+    }
+}
+utl::info FLW 60 "non-default rule taken off $cleared clock nets"
+
+# The stage ends after five rounds of congestion repair and keeps what
+# overflow is left, which is reported (congestion.rpt and the log's overflow
+# table). A trial with 30 rounds had run 24 of them after 90 minutes, each
+# slower than the last, without converging (runs/top_clock.rst):
 # the detailed router then shows the cost of each overflowing edge as
 # violations, and the run record gives both figures.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 5 -allow_congestion -verbose \
     -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route $report_dir
 log_step global_route
 
 # ============================================================================
-# Repair on routed estimates
+# No repair on routed estimates
 # ============================================================================
 
-set hold_margin 8
-
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns $repair_tns
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_stage global_route_repaired $report_dir
+# With the overflow that the first route leaves (294,604 over all layers in
+# its first run, most of it over the slices, where only M7 is free), the
+# route's parasitics do not stand for the wires that detailed routing will
+# draw, and repair_design had not finished its first round after 25 minutes.
+# The stage writes the routed guides as they are (runs/top_route.rst).
 write_db $build_dir/5_global_route.odb
-log_step repair
+log_step write
