@@ -46,6 +46,8 @@ for mode in func shift; do
         step "flat_${mode}_$corner" env MODE=$mode CORNER=$corner sta -exit scripts/flat_timing.tcl
     done
 done
+# The flat check must fail when a slice copy has no parasitics
+step flat_bad_case bash -c 'if env CASE=tests/cases/flat_missing_slice_spef.tcl REPORT=build/irc_top/reports/flat_bad_case.rpt sta -exit scripts/flat_timing.tcl > build/signoff_all/flat_bad_case.out 2>&1; then exit 1; fi; grep "without parasitics" build/signoff_all/flat_bad_case.out'
 
 # Whole slots and the four-state reset
 step slot    scripts/slot_run.sh
