@@ -33,4 +33,11 @@ detailed routing.
    slot_level              irc_top    RTL, whole slots            n/a        n/a       n/a          n/a         n/a          n/a
    top_clock               irc_top    clock tree, setup repair    -107.9     -2,515    misses open  n/a         n/a          4,778
                                       only
+   slice_route             irc_slice  detailed route, two passes  n/a        n/a       n/a          0           6,043        20,495
+                                      (database lost)
+   slice_signoff           irc_slice  first-pass route, fill,     -41.6      -2,280    -40.7 (FF)   0           41,218       20,893
+                                      GDS, full sign-off                                                        router;
+                                                                                                                829 deck
+   top_route               irc_top    global route, 5 rounds      -314.7     -29,516   n/a          294,604     n/a          4,778
+   top_route               irc_top    detailed route, first pass  n/a        n/a       n/a          294,604     940,554      4,778
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

@@ -77,3 +77,54 @@ take each slice's buses placed in the hub under that slice's pins (a region
 for each slice's bus registers), so that each bus runs straight north on
 M7, and the gcells over the slices given no east-west demand. This is not
 done in this run.
+
+Detailed route
+==============
+
+On this guide the first pass of the detailed router (``make route-top``,
+``drt_end_iter 0``) ran at three threads first: after 25 minutes it had not
+reached a tenth of the die, and it was restarted at ten threads. That run
+reported 178,116 violations at 30% (25 minutes), 556,291 at 60% (55
+minutes) and 625,845 at 80% (63 minutes), and ended after 90 minutes with
+940,554, shorts and spacing on every layer up to M7 (router's summary):
+
+.. code-block:: text
+
+   Viol/Layer        M2     M3     M4     M5     M6     M7   (cuts aside)
+   Short          15188  44752  65862  61413 120723  33327
+   eolKeepOut      5599   9410  47335  48760  89732  98229
+   Metal Spacing    947   3364   1455   7721   9406  23495
+   CutSpcTbl on V3 to V6: 36,173, 36,694, 37,731, 51,607
+
+The database is ``5_route.odb``; fill, extraction and GDS follow in
+``make gds-top``. The routing is not usable as it stands: it needs the
+placement fix above and a global route without overflow first.
+
+Fill, extraction and GDS
+========================
+
+``make gds-top`` on that database: fill, ``6_final.odb``, DEF, netlist and
+SPEF; the flow's own report on the extracted top (SS, func, one corner,
+slice views written from the routed slice) read WNS -29.3 ps, TNS -51.8 ps,
+with the route's shorts and opens in the extracted nets, so the figure is
+not a timing result. KLayout merged the slice's GDS into
+``6_final.gds``. ``scripts/clock_report.tcl`` on the final top (SPEF) gave:
+
+.. code-block:: text
+
+   clock     sinks    count early_min  late_max      mean    spread
+   core_clk  flop      8920     527.2    1284.6     901.2     681.5
+   core_clk  sram         4     830.1     997.8     971.0      58.3
+   core_clk  block        4     358.1     506.6     438.4     100.9
+   reg_clk   flop        65      74.3      88.7      87.5       2.2
+
+``scripts/scan_shift.sh`` passes on the final top and slice netlists (10
+chains). ``scripts/flat_timing.tcl`` at SS in func mode (both final
+netlists, the top's SPEF and the slice's SPEF on each copy) read setup
+-386.4 ps, TNS -93,072 ps and hold -599.8 ps, with the slices' flops
+clocked at 630.6 to 942.6 ps and the top's at 527.2 to 1,284.6 ps. Its
+count of unannotated drivers was not read (the regular expression did not
+match OpenSTA's report), which the script counts as a failure; the
+annotation is therefore not shown. Flat timing at TT and FF and in shift
+mode was not run to the end in this session, and the full sign-off run of
+the top was not started.

@@ -10,7 +10,11 @@ the input distributor, output queues, round-robin arbiter, SINR and output
 scaler and the register port. The target is ASAP7 at 1.06 GHz (943 ps) at SS
 (0.63 V, 100 C), with 20 SRAMs.
 
-![Placed irc_slice](doc/images/irc_slice_place.png)
+![Routed and filled irc_slice](doc/images/irc_slice_route.png)
+
+The routed and filled slice from `build/irc_slice/6_final.def`, drawn by
+`scripts/layout_picture.py` (cells, SRAM banks, pins and supply straps; the
+signal wires are not drawn).
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -23,34 +27,56 @@ are recorded in [runs/](runs/).
 The design is not signed off. The RTL is frozen at commit cdbedc0
 (specification section 12). Both benches pass, with coverage and mutant
 checks in CI, and the slot-level, four-state reset and scan shift checks
-pass on the RTL and the placed netlists. Both levels have clock trees.
-The slice is in detailed routing after a first attempt ran out of memory.
-The top's tree spreads over 585 ps with its hold misses open, and its global
-route did not converge (runs/top_clock.rst). GDS, the full sign-off runs,
-flat timing and the second-stepping ECO are still open.
+pass.
+
+The slice is routed (first pass of the detailed router only, 41,218 router
+violations left), filled, extracted and streamed to GDS, its timing views
+are written from the routed block one corner a session, and the full
+`signoff run signoff/irc_slice.toml` has run on it: SIGNOFF FAIL (20 checks
+pass; rtl, routing, drc, lvs, slack, clocks, electrical and record fail;
+size is open), with every failing check listed in signoff/pending
+(runs/slice_signoff.rst).
+The top is globally routed with 294,604 of overflow (runs/top_route.rst);
+the first pass of its detailed route ended after 90 minutes with 940,554
+violations, from which fill, extraction and GDS were made at the end of the
+session. On the final netlists the top's scan shift passes and its clock
+report spreads 527 to 1,285 ps at the top's flops. Flat timing ran at SS
+in func mode only (setup -386.4 ps, TNS -93,072 ps, hold -599.8 ps; the
+slices' flops clocked at 631 to 943 ps against the top's 527 to 1,285), and
+its parasitic-annotation count was not parsed, which the script reports as
+a failure. The top's full sign-off run, and flat timing in shift mode and
+at TT and FF, are not run. The second-stepping ECO has not started.
 
 The table gives each target against the measured result and the run that
 gave it. Figures before routing rest on placement or global-route
-parasitics and on typical-only SRAM views, so they are estimates.
+parasitics and are estimates; the slice's figures marked sign-off come from
+its full sign-off run on the routed and extracted block.
 
 | Target | Required | irc_slice | irc_top | Run |
 |---|---|---|---|---|
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | `signoff run --only bench`, workload runs |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | `scripts/slot_run.sh` (runs/slot_level.rst) |
 | Cells at synthesis (planned size) | 28,000 / 18,000 | 155,768 (pending: over the limit) | 24,135 own logic | runs/synth_sizing.rst |
-| Cells in the post-tree netlist, buffers and ties aside | at most 84,000 (1.5 x limit) | 127,540 (pending) | | `signoff --only size` on `4_cts` |
+| Cells in the final netlist, buffers and ties aside | at most 84,000 (1.5 x limit) | 127,540 (pending) | | sign-off `size` |
 | `LANES` | 3 or 4 | 4 | | runs/synth_sizing.rst |
-| Starting utilization of the slice | 54% | 54% | | `make floorplan-slice` |
+| Starting utilization of the slice | 54% | 54% (55.1% placed in the final database) | | `make floorplan-slice`; `scripts/check_floorplan.tcl` on `6_final` |
+| SLVT share | at most 35% | 9.2% | | `scripts/check_floorplan.tcl` on `6_final` |
 | Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | +0.7 ps / 0 | `make place-slice`, `make place-top` |
-| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -107.9 ps / -2,515 ps | `make cts-slice`, `make cts-top` (runs/slice_route.rst, runs/top_clock.rst) |
-| Setup WNS / TNS at global route, repaired | 0 | -17.3 ps / -104 ps (first attempt) | | runs/slice_route.rst |
-| Clock latency / skew (`report_clock_skew`) | | 313 to 458 ps / 144 ps | 508 to 1,093 ps / 585 ps | `4_cts` reports |
+| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -107.9 ps / -2,515 ps | `make cts-slice`, `make cts-top` |
+| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -314.7 ps / -29,516 ps (no repair) | `make route-slice`, `make route-top` |
+| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | sign-off not run; the flow's own report on the extracted top (one corner, slice views from the routed slice): -29.3 ps, TNS -51.8 ps | sign-off `slack`; `final.tcl` |
+| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | not run | sign-off `slack` |
+| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 527 to 1,285 ps / 682 ps (final, SPEF; pending) | `scripts/clock_report.tcl` |
+| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 294,604 / 940,554 after one pass (pending) | runs/slice_route.rst, runs/top_route.rst |
+| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | not run | sign-off `drc`, `lvs` |
+| IR drop, power | within limits | pass | not run | sign-off `ir`, `power` |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` |
-| Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass | 10 chains, pass | `scripts/scan_shift.sh` on placed netlists |
+| Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass on the final netlist | 10 chains, pass on the final netlists | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | `scripts/reset_x.sh` |
 | Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | specification section 12 |
-| Routing, hold, IR drop, DRC, LVS, flat timing, ECO | see requirements | not finished | not run | |
+| Flat timing (both final netlists with SPEFs) | 0 | setup -386.4 ps, TNS -93,072 ps, hold -599.8 ps at SS, func; other corners and shift not run | | `scripts/flat_timing.tcl` |
+| ECO of the second stepping | | not started | not started | |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
 The nine surviving mutants are listed in the mutant check's notes; probes in
@@ -93,11 +119,12 @@ cases, and `signoff run --early` on both levels.
 |---|---|
 | `make ci` | The CI set above, about 45 minutes |
 | `make place-slice`, `make place-top` | Synthesis, floorplan and placement of a level (`THREADS=4` by default) |
-| `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route, fill and extraction, GDS of the slice; `-top` targets alike |
-| `make abstract-slice` | LEF abstract and Liberty of the routed slice, one corner a session |
+| `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route (first pass of the router only, see runs/slice_route.rst), fill and extraction, GDS of the slice; `-top` targets alike |
+| `make abstract-slice` | LEF abstract and Liberty of the routed slice, one corner a session (three sessions side by side) |
 | `make signoff` | Every level to GDS, `signoff run` on each level, and the project's checks (`scripts/signoff.sh`); takes hours |
 | `scripts/scan_shift.sh LEVEL NETLIST...` | Scan shift through every chain of a netlist; `tests/scan/run_scan.sh` adds its failure cases |
 | `scripts/slot_run.sh`, `scripts/reset_x.sh` | Whole slots against the 530,000-cycle bound; four-state reset run |
+| `LEVEL=irc_slice openroad -exit scripts/clock_report.tcl` | Insertion delay and spread of each clock at its flops, SRAMs and blocks on a level's final database; `tests/cases/clock_report_no_tree.sh` is its failure case |
 | `CORNER=SS MODE=func sta -exit scripts/flat_timing.tcl` | Top and slices timed as one netlist with their SPEFs, with clock insertion per level |
 | `tb/run_bench.sh` | Both benches outside the sign-off command |
 | `tests/unit/run_unit.sh` and siblings | Unit benches |
