@@ -914,6 +914,14 @@ module irc_top_tb;
         reg_rst_n = 1'b1;
     endtask
 
+    // The design's own assertions are off until the first reset has been
+    // released: before it the state is arbitrary, and gate-level runs with
+    // random initial values (two-state, seeded) fire them on the gated
+    // clocks' first edge at time 0.
+    initial begin
+        $assertoff;
+    end
+
     task automatic power_on();
         shadow_reset();
         core_rst_n = 1'b0;
@@ -925,6 +933,7 @@ module irc_top_tb;
         wait_clear_time(reg_period_ns);
         reg_rst_n = 1'b1;
         repeat (4) reg_step();
+        $asserton;
         drive_enable = 1'b1;
     endtask
 
