@@ -59,13 +59,70 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # Annotation
 # ============================================================================
 
-set annotation [report_parasitic_annotation -report_unannotated]
+# report_parasitic_annotation prints its counts; they are captured and
+# both must be found, or the check fails
+sta::with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set file [open $report.annotation w]
+puts $file $annotation
+close $file
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    set unannotated -1
+    fail "annotation report not parsed (see $report.annotation)"
+} elseif {$unannotated != 0} {
+    # A driver whose net has no load (a clock tree's dummy load cell, an
+    # unread input port, an unused SRAM output bit) has no wire in the SPEF
+    # and times nothing; every other unannotated driver is a failure
+    set loaded 0
+    set floating 0
+    foreach line [split $annotation "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        if {[catch {
+            set loads {}
+            set net {}
+            if {[llength [get_ports -quiet $name]]} {
+                set net [get_nets -quiet $name]
+            } else {
+                set pin [get_pins -quiet $name]
+                if {![llength $pin]} {
+                    error "not found in the design"
+                }
+                set net [[lindex $pin 0] net]
+                if {$net eq "NULL"} {
+                    set net {}
+                }
+            }
+            if {[llength $net]} {
+                set loads [concat \
+                    [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                    [get_ports -quiet -filter "direction == output" [get_full_name [lindex $net 0]]]]
+            }
+        } message]} {
+            fail "unannotated driver $name not classified: $message"
+            continue
+        }
+        if {[llength $loads]} {
+            incr loaded
+            if {$loaded <= 10} { puts "UNANNOTATED $name" }
+        } else {
+            incr floating
+        }
+    }
+    if {$loaded + $floating != $unannotated} {
+        fail "annotation list has [expr {$loaded + $floating}] names for $unannotated drivers"
+    }
+    if {$loaded != 0} {
+        fail "$loaded drivers with loads but without parasitics"
+    }
+    puts "ANNOTATION $floating unannotated drivers drive no load"
 }
-if {$unannotated != 0} {
-    fail "$unannotated drivers without parasitics"
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "annotation report not parsed, partial count (see $report.annotation)"
+} elseif {$partial != 0} {
+    fail "$partial drivers with partial parasitics"
 }
+puts "ANNOTATION unannotated [expr {[info exists unannotated] ? $unannotated : {?}}], partial [expr {[info exists partial] ? $partial : {?}}]"
 
 # ============================================================================
 # Slack
@@ -88,6 +145,7 @@ report_clock_skew -digits 1 >> $report
 # Insertion delay is the rise arrival at each register's clock pin, late
 # and early; the spread is the latest late less the earliest early
 set arrivals [dict create]
+set untimed 0
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
@@ -98,11 +156,24 @@ foreach pin [all_registers -clock_pins] {
         fail "no clock arrival at [get_full_name $pin]"
         continue
     }
+    # OpenSTA passes no rising edge through a clock gate whose enable or
+    # test enable is held at 1 (scan_en in shift mode), so the registers
+    # behind it have no finite arrival: they are untimed here, and counted
+    if {!($late > -1e20 && $late < 1e20 && $early > -1e20 && $early < 1e20)} {
+        incr untimed
+        if {$untimed <= 5} {
+            puts "UNTIMED [get_full_name $pin]"
+        }
+        continue
+    }
     set level [expr {[string match u_slice* [get_full_name $pin]] ? "slice" : "top"}]
     dict lappend arrivals "$name $level" [list $early $late]
 }
 if {![dict size $arrivals]} {
     fail "no register clock pins found"
+}
+if {$untimed > 0} {
+    fail "$untimed register clock pins have no finite clock arrival (untimed in this mode)"
 }
 set file [open $report a]
 dict for {key values} $arrivals {

@@ -27,7 +27,7 @@ step() {
 
 # Slice to GDS and its views, then its sign-off
 step build_slice     make gds-slice abstract-slice THREADS="$THREADS"
-step signoff_slice   signoff run signoff/irc_slice.toml -j "$THREADS"
+step signoff_slice   signoff run signoff/irc_slice.toml -j "$THREADS" --record
 step floorplan_slice env DB=build/irc_slice/6_final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 step scan_slice      scripts/scan_shift.sh irc_slice build/irc_slice/6_final.v
 step clocks_slice    env LEVEL=irc_slice openroad -exit -no_splash scripts/clock_report.tcl
@@ -35,7 +35,7 @@ step clocks_no_tree  tests/cases/clock_report_no_tree.sh
 
 # Top to GDS, then its sign-off
 step build_top       make gds-top THREADS="$THREADS"
-step signoff_top     signoff run signoff/irc_top.toml -j "$THREADS"
+step signoff_top     signoff run signoff/irc_top.toml -j "$THREADS" --record
 step floorplan_top   env LEVEL=irc_top DB=build/irc_top/6_final.odb openroad -exit -no_splash scripts/check_floorplan.tcl
 step scan_top        scripts/scan_shift.sh irc_top build/irc_top/6_final.v build/irc_slice/6_final.v
 step clocks_top      env LEVEL=irc_top openroad -exit -no_splash scripts/clock_report.tcl
