@@ -40,4 +40,7 @@ detailed routing.
                                                                                                                 829 deck
    top_route               irc_top    global route, 5 rounds      -314.7     -29,516   n/a          294,604     n/a          4,778
    top_route               irc_top    detailed route, first pass  n/a        n/a       n/a          294,604     940,554      4,778
+   top_signoff             irc_top    full sign-off, killed for   -386.4     -83,970   -599.8 (SS)  294,604     940,554      4,778
+                                      memory at the DRC results                                                 router; no
+                                                                                                                deck verdict
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

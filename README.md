@@ -38,14 +38,18 @@ size is open), with every failing check listed in signoff/pending
 (runs/slice_signoff.rst).
 The top is globally routed with 294,604 of overflow (runs/top_route.rst);
 the first pass of its detailed route ended after 90 minutes with 940,554
-violations, from which fill, extraction and GDS were made at the end of the
-session. On the final netlists the top's scan shift passes and its clock
-report spreads 527 to 1,285 ps at the top's flops. Flat timing ran at SS
-in func mode only (setup -386.4 ps, TNS -93,072 ps, hold -599.8 ps; the
-slices' flops clocked at 631 to 943 ps against the top's 527 to 1,285), and
-its parasitic-annotation count was not parsed, which the script reports as
-a failure. The top's full sign-off run, and flat timing in shift mode and
-at TT and FF, are not run. The second-stepping ECO has not started.
+violations, from which fill, extraction and GDS were made. The full
+`signoff run signoff/irc_top.toml --record` ran on it for 33 minutes and
+gave 18 passing checks and failures in macros, gatesim, electrical, slack,
+clocks and ir; the kernel's out-of-memory killer then ended the command
+while it gathered the DRC deck's results, so drc, lvs, routing, goals and
+record have no verdict (runs/top_signoff.rst). The top-level gate
+simulations failed on the slice RTL's assertions firing at time 0 before
+reset; the top bench now holds assertions off until the first reset is
+released, and `--only gatesim` then passes 20 of 20. On the final
+netlists the top's scan shift passes and its clock report spreads 527 to
+1,285 ps at the top's flops. Flat timing ran in both modes at every corner
+(func setup -386.4 ps at SS, -188.6 at TT, -104.2 at FF; hold -599.8, -469.1 and -410.1 ps; shift hold -285.1 to -237.0 ps, with 74,503 register clock pins untimed in shift mode; runs/top_signoff.rst). The second-stepping ECO has not started.
 
 The table gives each target against the measured result and the run that
 gave it. Figures before routing rest on placement or global-route
@@ -64,18 +68,18 @@ its full sign-off run on the routed and extracted block.
 | Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | +0.7 ps / 0 | `make place-slice`, `make place-top` |
 | Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -107.9 ps / -2,515 ps | `make cts-slice`, `make cts-top` |
 | Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -314.7 ps / -29,516 ps (no repair) | `make route-slice`, `make route-top` |
-| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | sign-off not run; the flow's own report on the extracted top (one corner, slice views from the routed slice): -29.3 ps, TNS -51.8 ps | sign-off `slack`; `final.tcl` |
-| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | not run | sign-off `slack` |
+| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -386.4 ps, 1,342 endpoints, TNS -83,970 ps (pending; TT -188.6 ps, FF -104.2 ps) | sign-off `slack` (runs/slice_signoff.rst, runs/top_signoff.rst) |
+| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -599.8 ps (4,570 endpoints), TT -469.1 ps, FF -410.1 ps (pending) | sign-off `slack` |
 | Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 527 to 1,285 ps / 682 ps (final, SPEF; pending) | `scripts/clock_report.tcl` |
 | Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 294,604 / 940,554 after one pass (pending) | runs/slice_route.rst, runs/top_route.rst |
-| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | not run | sign-off `drc`, `lvs` |
-| IR drop, power | within limits | pass | not run | sign-off `ir`, `power` |
+| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | no verdict: the run was killed for memory while gathering the DRC results (pending) | sign-off `drc`, `lvs` |
+| IR drop, power | within limits | pass | power pass; static drop 4.38% VDD, 4.27% VSS against 2% (pending) | sign-off `ir`, `power` |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` |
 | Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass on the final netlist | 10 chains, pass on the final netlists | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | `scripts/reset_x.sh` |
 | Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | specification section 12 |
-| Flat timing (both final netlists with SPEFs) | 0 | setup -386.4 ps, TNS -93,072 ps, hold -599.8 ps at SS, func; other corners and shift not run | | `scripts/flat_timing.tcl` |
+| Flat timing (both final netlists with SPEFs) | 0 | func setup SS -386.4 ps (TNS -93,072 ps), TT -188.6 ps, FF -104.2 ps; hold SS -599.8 ps, TT -469.1 ps, FF -410.1 ps; shift setup met, hold SS -285.1 ps, TT -255.1 ps, FF -237.0 ps, 74,503 clock pins untimed in shift (pending) | | `scripts/flat_timing.tcl` (runs/top_signoff.rst) |
 | ECO of the second stepping | | not started | not started | |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
