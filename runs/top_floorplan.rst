@@ -138,9 +138,26 @@ M6 over each slice (inset 2 um from its north and south edges) ahead of the
 first round: the overflow stayed the same (369,947; M3 160,688, M5 186,203,
 M7 22,867), and M3's resource fell by only 2%, so the router already saw no
 capacity on those layers over the slices and the slice's abstract is not the
-cause. The cause inside the global router's layer assignment is not yet
-found; the next step is to find it, or to keep M3 and M5 out of the layer
-range of the nets that cross a slice.
+cause. The cause lies in the router's view of M7, below.
+
+The cause, found in trial sessions on v4's placed database
+(``3_place.odb`` of v4, same layer adjustments as the stage, one round,
+capacities and usages read from the router's grid per layer and gcell):
+with M7 as the top routing layer, the global router counts M7 as fully used
+over every slice, as it does over the notch's obstructions (9 of 9 tracks
+used in gcells over ``u_slice0`` where no net runs, against 1 of 9 in the
+hub). With M8 added to the router's range (at zero capacity, a
+layer adjustment of 1.0, so that no net is guided on it) M7 over the slices
+opened in part (3 of 9 tracks left in gcells where no net runs, against 8
+of 9 in the hub after the 5% adjustment; what takes the other five is not
+known), M7's resource rose from 1,589,913
+to 2,995,863, and the first round's overflow fell from 373,034 to 53,662;
+ten rounds left 48 (M2 2, M4 21, M6 25; M3, M5, M7 none; M8 unused) in 12
+minutes 38 seconds. The router thus treats the layer above a block's top
+obstruction layer as blocked when it is also its own top layer; a wire
+there could only run straight over the block, which is all that the north
+slices' buses need. ``route.tcl`` now gives the router M2 to M8 with M8 at
+zero capacity; detailed routing keeps M7 as its top layer.
 
 A 30-round global route of v2 (the stage as committed, on v2's tree) had
 run 20 rounds after 73 minutes, each 1.5 to 4 minutes, and was stopped.

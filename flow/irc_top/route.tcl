@@ -11,7 +11,16 @@ set_cell_rules
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_wire_model
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The global router gets M8 as its top layer, at zero capacity, so that no
+# net is guided on it: with M7 as its top layer it counts M7 as blocked over
+# each slice, since the slice's abstract obstructs M1 to M6 and no layer
+# above M7 is open to it (trial sessions on the placed database: M7 used
+# 9 of 9 tracks over a slice with no net there; with M8 in the range,
+# 6 of 9, and the first round's overflow fell from 373,034 to 53,662,
+# runs/top_floorplan.rst). Detailed routing keeps M7 as its top layer
+# (detail_route.tcl).
+set_routing_layers -signal [lindex [split $signal_layers -] 0]-M8 -clock $clock_layers
+set_global_routing_layer_adjustment M8 1.0
 # The top's own logic sits in the hub and the channels; its congestion is on
 # the slices' 256-bit buses, which reach the north slices' pins (all on their
 # south edges, M5) through the 10.8 um channel and cross the south slices on
