@@ -76,3 +76,31 @@ Reading of the failures
   and unnamed registers only in the final netlist; gatesim and equiv pass.
   Whether any differing register is a real difference has not been
   worked out; it stays a failure until it is.
+
+Recorded run on a rebuilt slice
+===============================
+
+The slice was rebuilt from a clean build folder with ``make gds-slice
+abstract-slice THREADS=12`` (synthesis to views in 49 minutes; the detailed
+route's first pass took 14 minutes and peaked at 42.9 GB). Every stage
+figure came out as before: placement WNS -0.2 ps, tree -21.4 ps / -33.1 ps,
+global route after repair -10.9 ps / -43.7 ps, 41,218 router violations,
+final WNS -7.7 ps at SS.
+
+Command: ``signoff run signoff/irc_slice.toml -j 6 --record`` (signoff
+1.6d, 2,068 s to its last check). Verdict: SIGNOFF FAIL, 20 checks passed;
+open under their pending rows: size, rtl, routing, drc, lvs, slack, clocks,
+electrical; failed: record, only because its pending row was still listed
+(the run wrote the slice's 13 figures to ``runs/signoff.csv``; the row is
+removed). Excerpt:
+
+.. code-block:: text
+
+   figures: bench_subband_cycles=11226 synth_cells=1.5524e+05
+   die_area_um2=45517 core_area_um2=44584 cell_area_um2=20893
+   wire_length_um=1.0532e+06 power_mw=95.367 period_ns=0.943
+   setup_slack_ns=-0.041558 hold_slack_ns=-0.040749 timed_endpoints=78686
+   exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL irc_slice (not signed off): 20 passed; failed: record;
+   open: size, rtl, routing, drc, lvs, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
