@@ -49,38 +49,47 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 60 "non-default rule taken off $cleared clock nets"
 
-# The channels between the slices are kept free of the top's logic at
-# placement (soft blockages, floorplan.tcl), so the top's nets cross a slice
-# only north to south on M7. The router gets 30 rounds of congestion repair
-# and keeps what overflow is left (-allow_congestion), which is reported
-# (congestion.rpt and the log's overflow table); the first layout, with the
-# hub's logic spread into the channels, left 294,604 after five rounds
-# (runs/top_route.rst).
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-    -congestion_report_file $report_dir/congestion.rpt
-estimate_parasitics -global_routing
-report_stage global_route $report_dir
-log_step global_route
-
 # ============================================================================
-# Repair on routed estimates
+# Repair ahead of the route
 # ============================================================================
 
-# Slew and setup on the route's parasitics, then the guides of the changed
-# nets again. Hold is not repaired here: after the tree and the chain's new
-# order the top still misses hold by up to 122 ps, -43.7 ns in all (trial
-# session on the first placement of this floorplan), which wants
-# thousands of buffers and a second repair run whose time the stage does not
-# have; the hold misses are left to the timing ECO on the routed database.
-
-global_route -start_incremental
+# Slew and setup are repaired on placement parasitics (Steiner estimates with
+# the wire model) before the route, and the route is made once on the
+# repaired netlist. Repair on the route's parasitics did not serve here:
+# with them the resizer routes every changed net again after each repeater
+# it adds, and repair_design printed no progress row in 18 minutes, inside
+# the router's maze search (a stack sample of the run); with placement
+# parasitics under an incremental route, repair_design took seconds but
+# repair_timing then stopped on GRT-0703 (a changed net's route no longer
+# reached its pin). Both runs are in runs/top_layout.rst. Hold is not
+# repaired here: after the tree the top misses hold by about 300 ps, which
+# wants thousands of buffers; the hold misses are left to the timing ECO on
+# the routed database.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $repair_tns
 pull_off_blocks
 detailed_placement -max_displacement $legal_reach
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
 check_placement -verbose
-report_stage global_route_repaired $report_dir
-write_db $build_dir/5_global_route.odb
+report_stage route_repair $report_dir
 log_step repair
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The channels between the slices are kept free of the top's logic at
+# placement (soft blockages, floorplan.tcl), so the top's nets cross a slice
+# only north to south on M7. The router gets ten rounds of congestion repair
+# and keeps what overflow is left (-allow_congestion), which is reported
+# (congestion.rpt and the log's overflow table). On this floorplan ten rounds
+# left 118 on the tree's database in 8 minutes and thirty left 96 in 38, so
+# more rounds gain little (runs/top_layout.rst); the first layout, with the
+# hub's logic spread into the channels, left 294,604 after five rounds
+# (runs/top_route.rst).
+global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route $report_dir
+write_db $build_dir/5_global_route.odb
+log_step global_route
