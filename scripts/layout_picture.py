@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # layout_picture.py : PNG of a placed level from its DEF
 # ----------------------------------------------------------------------------
-# Usage: $PYTHON_EXE scripts/layout_picture.py DEF PNG WIDTH HEIGHT [LEF ...]
+# Usage: [ROUTING=1] $PYTHON_EXE scripts/layout_picture.py DEF PNG WIDTH HEIGHT [LEF ...]
 
+import os
 import sys
 
 import klayout.db as db
@@ -21,7 +22,7 @@ KIT_LEFS = [
 def_path, png_path, width, height = sys.argv[1:5]
 extra_lefs = sys.argv[5:]
 
-# Cell outlines and macros only, no wiring
+# Cell outlines and macros; the signal wiring too with ROUTING=1
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [PLATFORM + name for name in KIT_LEFS] + extra_lefs
@@ -29,7 +30,7 @@ config.macro_resolution_mode = 1
 config.produce_cell_outlines = True
 config.produce_placement_blockages = True
 config.produce_via_geometry = False
-config.produce_routing = False
+config.produce_routing = os.environ.get("ROUTING") == "1"
 config.produce_pins = False
 
 view = lay.LayoutView()
