@@ -52,4 +52,10 @@ detailed routing.
    top_floorplan (v4)      irc_top    clock tree, bus registers   -564.8     -262,831  -300.2       369,656     n/a          4,778
                                       under their pins                                              (1 round,
                                                                                                     placement)
+   top_layout              irc_top    global route, M8 open,      -670.3     -450,160  n/a          758         n/a          4,778
+                                      repair on placement
+                                      parasitics
+   top_layout              irc_top    detailed route, seven       -962.3     -399,000  -410.1 (SS)  758         30 router;   4,778
+                                      passes; fill, GDS, full                                                   1,254 deck
+                                      sign-off
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

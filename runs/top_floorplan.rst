@@ -165,11 +165,11 @@ run 20 rounds after 73 minutes, each 1.5 to 4 minutes, and was stopped.
 Status
 ======
 
-- Not reached with the new floorplan: a global route without overflow,
-  detailed route, GDS, full sign-off. The top's sign-off record stays that
-  of ``runs/top_signoff.rst``.
-- Open from these runs: the vertical overflow over the south slices (layer
-  assignment), the tree's spread of 307 ps at the flops, the func-mode setup
+- The global route without overflow is nearly reached: with M8 open to the
+  router the tree's database routes with 758 of overflow after ten rounds
+  (``runs/top_layout.rst``), where the detailed route, GDS and the full
+  sign-off of this floorplan are recorded.
+- Open from these runs: the tree's spread at the flops, the func-mode setup
   misses at scan inputs that the new chain order adds, and hold (not
   repaired at any stage; v4 after the tree reads -300.2 ps, TNS -242,154 ps,
   trial session on ``build/irc_top/4_cts.odb``).

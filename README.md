@@ -16,6 +16,13 @@ The routed and filled slice from `build/irc_slice/6_final.def`, drawn by
 `scripts/layout_picture.py` (cells, SRAM banks, pins and supply straps; the
 signal wires are not drawn).
 
+![Routed irc_top](doc/images/irc_top_route.png)
+
+The routed and filled top from `build/irc_top/6_final.def` with its signal
+wiring (`ROUTING=1 scripts/layout_picture.py`): four slices, the north
+slices' buses on M7 over the south ones, the hub along the south edge and
+the notch on the east (runs/top_layout.rst).
+
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 review findings with their tests are in
@@ -32,38 +39,30 @@ pass.
 The slice is routed (first pass of the detailed router only, 41,218 router
 violations left), filled, extracted and streamed to GDS, its timing views
 are written from the routed block one corner a session, and the full
-`signoff run signoff/irc_slice.toml` has run on it: SIGNOFF FAIL (20 checks
-pass; rtl, routing, drc, lvs, slack, clocks, electrical and record fail;
-size is open), with every failing check listed in signoff/pending
-(runs/slice_signoff.rst).
-The top is globally routed with 294,604 of overflow (runs/top_route.rst);
-the first pass of its detailed route ended after 90 minutes with 940,554
-violations, from which fill, extraction and GDS were made. The full
-`signoff run signoff/irc_top.toml --record` ran on it for 33 minutes and
-gave 18 passing checks and failures in macros, gatesim, electrical, slack,
-clocks and ir; the kernel's out-of-memory killer then ended the command
-while it gathered the DRC deck's results, so drc, lvs, routing, goals and
-record have no verdict (runs/top_signoff.rst). The top-level gate
-simulations failed on the slice RTL's assertions firing at time 0 before
-reset; the top bench now holds assertions off until the first reset is
-released, and `--only gatesim` then passes 20 of 20. On the final
-netlists the top's scan shift passes and its clock report spreads 527 to
-1,285 ps at the top's flops. Flat timing ran in both modes at every corner
-(func setup -386.4 ps at SS, -188.6 at TT, -104.2 at FF; hold -599.8, -469.1 and -410.1 ps; shift hold -285.1 to -237.0 ps, with 74,503 register clock pins untimed in shift mode; runs/top_signoff.rst). The second-stepping ECO has not started.
+`signoff run signoff/irc_slice.toml --record` has run on it, rebuilt from
+a clean build folder with the same stage figures: SIGNOFF FAIL (20 checks
+pass; size, rtl, routing, drc, lvs, slack, clocks and electrical stay open
+under their pending rows; its figures are in runs/signoff.csv;
+runs/slice_signoff.rst).
 
-Those top-level results come from the first layout of the top, made at
-commit ea0c07d. The top's flow has changed since (runs/top_floorplan.rst):
-the output queues flank each slice column's out_data pins, the channels
-between the slices carry soft placement blockages, the bus registers are set
-under their slice pins, cells over a slice are moved off it before each
-legalization, and the core_clk scan chain is ordered again by clock arrival
-after the tree. With it the top has been taken to the clock tree
-(`build/irc_top/4_cts.odb`, WNS -564.8 ps, tree spread 307 ps at the flops;
-picture `doc/images/irc_top_cts.png`) but not routed: a first round of
-global route still overflows by 369,656, all of it vertical over the south
-slices, where the router guides the north slices' buses on M3 and M5
-instead of M7. The top's detailed route, GDS and full sign-off with this
-flow have not been run.
+The top was taken again from a clean build folder to GDS with the current
+flow (runs/top_layout.rst): the global router now gets M8 at zero capacity
+above M7, since with M7 as its top layer it counted M7 as blocked over every
+slice; the overflow fell from 369,656 (one round, v4) to 758 after ten
+rounds, all horizontal and at most 3 tracks a gcell. Seven passes of the
+detailed router left 30 violations (40.5 minutes), against 940,554 after
+one pass on the first layout. Fill, extraction and GDS followed, and the
+full `signoff run signoff/irc_top.toml -j 8 --record` ran on it:
+SIGNOFF FAIL, with a verdict for every check this time (18 pass; drc
+14 rules, 1,254 markers on the windows that the check ran). Setup misses by 962.3 ps at SS on long top-level wires
+whose buffers were sized on placement estimates, hold by 410.1 ps (hold is
+repaired at no stage of the top), and 27 shorts of the router at the north
+edge of `u_slice3` give 9 LVS shorts. Every miss is a row in
+signoff/pending. On the final netlists the top's scan shift passes, the
+clock report spreads core_clk over 482.7 to 940.8 ps at the top's flops,
+and flat timing fails in both modes at every corner (func setup SS
+-1,133.7 ps, hold -410.1 ps). The first layout's record stays in
+runs/top_signoff.rst. The second-stepping ECO has not started.
 
 The table gives each target against the measured result and the run that
 gave it. Figures before routing rest on placement or global-route
@@ -81,19 +80,19 @@ its full sign-off run on the routed and extracted block.
 | SLVT share | at most 35% | 9.2% | | `scripts/check_floorplan.tcl` on `6_final` |
 | Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | -489.1 ps / -7,092 ps (first layout +0.7 ps / 0) | `make place-slice`, `make place-top` (runs/top_floorplan.rst) |
 | Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -564.8 ps / -262,831 ps (first layout -107.9 ps / -2,515 ps) | `make cts-slice`, `make cts-top` (runs/top_floorplan.rst) |
-| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -314.7 ps / -29,516 ps (first layout, no repair); not run with the current flow | `make route-slice`, `make route-top` |
-| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -386.4 ps, 1,342 endpoints, TNS -83,970 ps (pending; TT -188.6 ps, FF -104.2 ps) | sign-off `slack` (runs/slice_signoff.rst, runs/top_signoff.rst) |
-| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -599.8 ps (4,570 endpoints), TT -469.1 ps, FF -410.1 ps (pending) | sign-off `slack` |
-| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 527 to 1,285 ps / 682 ps (first layout, final, SPEF; pending); current flow 456.5 to 825.4 ps / 306.6 ps (tree, placement parasitics) | `scripts/clock_report.tcl` |
-| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 294,604 / 940,554 after one pass (first layout, pending); current flow 369,656 after a first round at placement, not detail-routed | runs/slice_route.rst, runs/top_route.rst, runs/top_floorplan.rst |
-| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | no verdict: the run was killed for memory while gathering the DRC results (pending) | sign-off `drc`, `lvs` |
-| IR drop, power | within limits | pass | power pass; static drop 4.38% VDD, 4.27% VSS against 2% (pending) | sign-off `ir`, `power` |
+| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -670.3 ps / -450,160 ps on the route's parasitics, after repair on placement parasitics (-326.2 ps there) | `make route-slice`, `make route-top` (runs/top_layout.rst) |
+| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -962.3 ps, 2,256 endpoints, TNS -399 ns (pending; TT -756.7 ps, FF -619.2 ps) | sign-off `slack` (runs/slice_signoff.rst, runs/top_layout.rst) |
+| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -410.1 ps (2,249 endpoints), TT -368.8 ps, FF -345.6 ps (pending; not repaired at any stage) | sign-off `slack` |
+| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 482.7 to 940.8 ps / 393.6 ps (final, SPEF; pending) | `scripts/clock_report.tcl` (runs/top_layout.rst) |
+| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 758 / 30 after seven passes (pending); sign-off `routing` 43 | runs/slice_route.rst, runs/top_layout.rst |
+| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | 14 rules fail, 1,254 markers on 687 of 3,432 windows / 9 shorts (pending) | sign-off `drc`, `lvs` |
+| IR drop, power | within limits | pass | power pass; static drop 4.38% VDD, 4.26% VSS against 2% (pending) | sign-off `ir`, `power` |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` |
 | Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass on the final netlist | 10 chains, pass on the final netlists | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | `scripts/reset_x.sh` |
 | Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | specification section 12 |
-| Flat timing (both final netlists with SPEFs) | 0 | func setup SS -386.4 ps (TNS -93,072 ps), TT -188.6 ps, FF -104.2 ps; hold SS -599.8 ps, TT -469.1 ps, FF -410.1 ps; shift setup met, hold SS -285.1 ps, TT -255.1 ps, FF -237.0 ps, 74,503 clock pins untimed in shift (pending) | | `scripts/flat_timing.tcl` (runs/top_signoff.rst) |
+| Flat timing (both final netlists with SPEFs) | 0 | func setup SS -1,133.7 ps (TNS -434,282 ps), TT -900.3 ps, FF -749.0 ps; hold SS -410.1 ps, TT -368.8 ps, FF -345.6 ps in func and shift; shift setup met (SS +154.4 ps), 74,503 clock pins untimed in shift (pending) | | `scripts/flat_timing.tcl` (runs/top_layout.rst) |
 | ECO of the second stepping | | not started | not started | |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
