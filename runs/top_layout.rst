@@ -34,25 +34,18 @@ Global route
 Three runs of the route stage were made on the tree's database; the first
 two were stopped or failed, and the stage was rewritten after each.
 
-.. table:: Route stage runs (func, SS; overflow after the last round)
+Route stage runs (func, SS; overflow after the last round):
 
-   ==========================  ==========  ==========  =====================  ==================
-   Run                         Rounds      Overflow    WNS / TNS before       Ended
-                                                       repair (route's
-                                                       parasitics)
-   ==========================  ==========  ==========  =====================  ==================
-   30 rounds, repair on the    30 (38      96 (M2 9,   -1,333.4 ps /          stopped after 18
-   route's parasitics under    min)        M4 48,      -509,738 ps            minutes in
-   an incremental route                    M6 39)                             repair_design
-   10 rounds, repair on        10 (8 min)  118 (M2 10, -619.0 ps /            repair_timing
-   placement parasitics                    M4 43,      -435,239 ps            stopped on
-   under an incremental                    M6 65)                             GRT-0703
-   route
-   repair on placement         10 (9 min)  758 (M2     after repair and       written
-   parasitics, then one                    192, M4     route: -670.3 ps /     (``5_global_route
-   route (the stage as                     229, M6     -450,160 ps            .odb``)
-   committed)                              337)
-   ==========================  ==========  ==========  =====================  ==================
+.. code-block:: text
+
+   run                            rounds         overflow              WNS / TNS (ps)               ended
+   1 repair on the route's        30 (38 min)    96 (M2 9, M4 48,      before repair -1,333.4 /     stopped after 18 min
+     parasitics, incremental                     M6 39)                -509,738                     in repair_design
+   2 repair on placement          10 (8 min)     118 (M2 10, M4 43,    before repair -619.0 /       repair_timing stopped
+     parasitics, incremental                     M6 65)                -435,239                     on GRT-0703
+   3 repair on placement          10 (9 min)     758 (M2 192,          after repair and route       written
+     parasitics, then one route                  M4 229, M6 337)       -670.3 / -450,160            (5_global_route.odb)
+     (the stage as committed)
 
 In every run M3, M5 and M7 carry no overflow and M8 no demand; what is left
 is horizontal, at most 3 tracks in any gcell. M7, at 4.9% in v4's first round, now
