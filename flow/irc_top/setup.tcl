@@ -85,6 +85,50 @@ read_views $corner $macros [dict create irc_slice [dict create \
 # The legalizer's reach in um (x, y), above its default of 27 um
 set legal_reach {60 60}
 
+# The first free place for a cell of dx by dy at (tx, ty): where that place
+# lies over another block, the cell slides along the edge that it was sent
+# to (in x for a north or south edge, in y for an east or west one) just
+# past that block. Returns {} or {x y extra}, extra being the slide.
+proc free_spot {tx ty dx dy along boxes core clear} {
+    set tries [list [list $tx $ty 0]]
+    set cx [expr {$tx + $dx / 2}]
+    set cy [expr {$ty + $dy / 2}]
+    foreach other $boxes {
+        set o [lindex $other 0]
+        if {$cx <= [$o xMin] || $cx >= [$o xMax] || $cy <= [$o yMin] || $cy >= [$o yMax]} continue
+        if {$along eq "x"} {
+            set left  [expr {[$o xMin] - $clear - $dx}]
+            set right [expr {[$o xMax] + $clear}]
+            lappend tries [list $left $ty [expr {$tx - $left}]] [list $right $ty [expr {$right - $tx}]]
+        } else {
+            set below [expr {[$o yMin] - $clear - $dy}]
+            set above [expr {[$o yMax] + $clear}]
+            lappend tries [list $tx $below [expr {$ty - $below}]] [list $tx $above [expr {$above - $ty}]]
+        }
+    }
+    set best {}
+    foreach try $tries {
+        lassign $try x y extra
+        if {$x < [$core xMin] || $y < [$core yMin] ||
+            $x + $dx > [$core xMax] || $y + $dy > [$core yMax]} continue
+        set px [expr {$x + $dx / 2}]
+        set py [expr {$y + $dy / 2}]
+        set covered 0
+        foreach other $boxes {
+            set o [lindex $other 0]
+            if {$px > [$o xMin] && $px < [$o xMax] && $py > [$o yMin] && $py < [$o yMax]} {
+                set covered 1
+                break
+            }
+        }
+        if {$covered} continue
+        if {$best eq "" || $extra < [lindex $best 2]} {
+            set best $try
+        }
+    }
+    return $best
+}
+
 proc pull_off_blocks {} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -93,7 +137,12 @@ proc pull_off_blocks {} {
     # {box vertical_only}: a cell over a slice sits on a net that crosses it
     # north to south, so it keeps its x and goes to the slice's south edge,
     # next to the logic that drives the buses; from an SRAM or the notch it
-    # takes the nearest edge
+    # takes the nearest edge. Where an SRAM of the hub stands under that
+    # south place, the cell slides sideways past the SRAM and stays south:
+    # sent north instead, across the slice, repair buffers of one net went
+    # to and fro over it (five crossings on the worst setup path) and clock
+    # buffers over the SRAMs of queues 0, 1 and 3 added about 400 ps to
+    # their branches (runs/top_layout.rst).
     set boxes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
@@ -111,43 +160,35 @@ proc pull_off_blocks {} {
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set dx [$box getDX]
+        set dy [$box getDY]
         foreach entry $boxes {
             lassign $entry keep vertical_only
             if {$x <= [$keep xMin] || $x >= [$keep xMax] || $y <= [$keep yMin] || $y >= [$keep yMax]} continue
-            # South first: below a south slice lies the hub, below a north
-            # slice the channel with its pins; north only where south is
-            # outside the core
-            set steps [list \
-                0 [list [$box xMin] [expr {[$keep yMin] - $clear - [$box getDY]}]] \
-                [expr {[$keep yMax] - [$keep yMin]}] [list [$box xMin] [expr {[$keep yMax] + $clear}]]]
-            if {!$vertical_only} {
+            # {distance x y along}: south first, north only where no south
+            # place is free, for a slice; the nearest edge otherwise
+            set south [expr {[$keep yMin] - $clear - $dy}]
+            set north [expr {[$keep yMax] + $clear}]
+            if {$vertical_only} {
                 set steps [list \
-                    [expr {$y - [$keep yMin]}] [list [$box xMin] [expr {[$keep yMin] - $clear - [$box getDY]}]] \
-                    [expr {[$keep yMax] - $y}] [list [$box xMin] [expr {[$keep yMax] + $clear}]]]
-                lappend steps \
-                    [expr {$x - [$keep xMin]}] [list [expr {[$keep xMin] - $clear - [$box getDX]}] [$box yMin]] \
-                    [expr {[$keep xMax] - $x}] [list [expr {[$keep xMax] + $clear}] [$box yMin]]
+                    [list 0 [$box xMin] $south x] \
+                    [list [expr {[$keep yMax] - [$keep yMin]}] [$box xMin] $north x]]
+            } else {
+                set steps [list \
+                    [list [expr {$y - [$keep yMin]}] [$box xMin] $south x] \
+                    [list [expr {[$keep yMax] - $y}] [$box xMin] $north x] \
+                    [list [expr {$x - [$keep xMin]}] [expr {[$keep xMin] - $clear - $dx}] [$box yMin] y] \
+                    [list [expr {[$keep xMax] - $x}] [expr {[$keep xMax] + $clear}] [$box yMin] y]]
             }
             set best ""
-            foreach {distance place} $steps {
-                lassign $place tx ty
-                if {$tx < [$core xMin] || $ty < [$core yMin] ||
-                    $tx + [$box getDX] > [$core xMax] || $ty + [$box getDY] > [$core yMax]} continue
-                # the new place must not lie over another block
-                set cx [expr {$tx + [$box getDX] / 2}]
-                set cy [expr {$ty + [$box getDY] / 2}]
-                set covered 0
-                foreach other $boxes {
-                    set o [lindex $other 0]
-                    if {$cx > [$o xMin] && $cx < [$o xMax] && $cy > [$o yMin] && $cy < [$o yMax]} {
-                        set covered 1
-                        break
-                    }
-                }
-                if {$covered} continue
-                if {$best eq "" || $distance < $best} {
-                    set best $distance
-                    set target $place
+            foreach step $steps {
+                lassign $step distance tx ty along
+                set spot [free_spot $tx $ty $dx $dy $along $boxes $core $clear]
+                if {$spot eq ""} continue
+                set cost [expr {$distance + [lindex $spot 2]}]
+                if {$best eq "" || $cost < $best} {
+                    set best $cost
+                    set target [lrange $spot 0 1]
                 }
             }
             if {$best ne ""} {
