@@ -61,13 +61,20 @@ utl::info FLW 60 "non-default rule taken off $cleared clock nets"
 # the router's maze search (a stack sample of the run); with placement
 # parasitics under an incremental route, repair_design took seconds but
 # repair_timing then stopped on GRT-0703 (a changed net's route no longer
-# reached its pin). Both runs are in runs/top_layout.rst. Hold is not
-# repaired here: after the tree the top misses hold by about 300 ps, which
-# wants thousands of buffers; the hold misses are left to the timing ECO on
-# the routed database.
+# reached its pin). Both runs are in runs/top_layout.rst. Hold is repaired
+# here too, with the flat-timing margin: once clock and repair buffers no
+# longer went north over the south slices (pull_off_blocks, setup.tcl), the
+# tree's database missed hold at 1,294 endpoints by 19.6 ps on average and
+# 89 ps at worst on these estimates, where before it missed by about 300 ps.
+# The hold buffers are capped at a fifth of the cells; where the cap is met
+# the repair stops and says so, and the timing ECO takes the rest.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $repair_tns
+set hold_margin 8
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
+    utl::warn FLW 71 "hold repair stopped: $message"
+}
 pull_off_blocks
 detailed_placement -max_displacement $legal_reach
 check_placement -verbose
@@ -87,7 +94,16 @@ log_step repair
 # more rounds gain little (runs/top_layout.rst); the first layout, with the
 # hub's logic spread into the channels, left 294,604 after five rounds
 # (runs/top_route.rst).
+#
+# The router assigns layers with their resistance in view and routes the
+# tenth of the nets with the least slack first (-resistance_aware,
+# -critical_nets_percentage). Without them the worst setup path took a
+# slice output 374 um round the east gutter on M2 and M3 (a 395 ps wire,
+# slew 1.18 ns) where M7 over the slice was 11% used; a trial route of the
+# same repaired database with them read -162.6 ps on the route's parasitics
+# against -410.4 ps, for an overflow of 590 against 573 (runs/top_layout.rst).
 global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -resistance_aware -critical_nets_percentage 10 \
     -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route $report_dir
