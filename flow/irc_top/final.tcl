@@ -46,5 +46,10 @@ read_constraints $func_sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+# The timer reads the extracted parasitics back: extract_parasitics alone
+# leaves it without wire parasitics, and the stage's report then read
+# -56.8 ps where sign-off, on the same SPEF, read -962.3 ps
+# (runs/top_layout.rst)
+read_spef $build_dir/6_final.spef
 report_stage final $report_dir
 log_step extract
