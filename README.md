@@ -137,6 +137,7 @@ cases, and `signoff run --early` on both levels.
 | `make ci` | The CI set above, about 45 minutes |
 | `make place-slice`, `make place-top` | Synthesis, floorplan and placement of a level (`THREADS=4` by default) |
 | `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route (first pass of the router only, see runs/slice_route.rst), fill and extraction, GDS of the slice; `-top` targets alike |
+| `make eco-top` | Timing ECO of the top on its extracted final database (`flow/irc_top/eco.tcl`: repair at SS, hold at FF, route again) into `7_eco`; not part of the hand-off, since its first run overflowed the hub (runs/top_closure.rst) |
 | `make abstract-slice` | LEF abstract and Liberty of the routed slice, one corner a session (three sessions side by side) |
 | `make signoff` | Every level to GDS, `signoff run` on each level, and the project's checks (`scripts/signoff.sh`); takes hours |
 | `scripts/scan_shift.sh LEVEL NETLIST...` | Scan shift through every chain of a netlist; `tests/scan/run_scan.sh` adds its failure cases |
