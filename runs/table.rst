@@ -9,7 +9,8 @@ Implementation runs
 Every run that decided something is listed below with its record. Timing is
 at SS in functional mode, with ideal clocks up to placement and propagated
 clocks from the clock tree on. Hold is the worst hold slack before any hold
-repair, or n/a where it was not read. Area is the standard-cell area with
+repair (after the route stage's repair in top_closure's detailed-route row),
+or n/a where it was not read. Area is the standard-cell area with
 scan flops at synthesis. Overflow and DRC count are those of global and
 detailed routing.
 
@@ -58,4 +59,14 @@ detailed routing.
    top_layout              irc_top    detailed route, seven       -962.3     -399,000  -410.1 (SS)  758         30 router;   4,778
                                       passes; fill, GDS, full                                                   1,254 deck
                                       sign-off
+   top_closure             irc_top    clock tree, cells kept      -187.2     -1,304    -89 (SS)     n/a         n/a          4,778
+                                      south past the SRAMs
+   top_closure             irc_top    global route, hold          -179.1     -25,432   repaired     573         n/a          4,778
+                                      repair, resistance-aware                 at SS
+   top_closure             irc_top    detailed route, seven       -304.2     -25,390   -82.3 (SS),  573         333 router;  4,778
+                                      passes; fill, GDS, full                            -77.4 (FF)               1,311 deck
+                                      sign-off
+   top_closure             irc_top    timing ECO (repair at SS,   -304.2     -25,212   n/a          64,435      n/a          4,778
+                                      hold at FF), stopped at                                      (ECO route)
+                                      its global route
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

@@ -195,7 +195,10 @@ Reading of the failures
   sign-off's extraction gives the cut layers a resistance (6.3 to 17.2 ohm
   a cut, its ``parasitics/SS.tcl``), while the kit's technology LEF, which
   the flow's extraction uses, gives its cuts none. Whether that explains
-  the 905 ps has not been worked out.
+  the 905 ps has not been worked out. (Worked out since, in
+  ``runs/top_closure.rst``: the stage's report ran without the extracted
+  parasitics, since ``final.tcl`` did not read its SPEF back; the two SPEF
+  files differ only in their date line.)
 - Hold: not repaired at any stage of the top (``route.tcl``); the worst
   misses are the queues' SRAM write data, whose clock arrives late at the
   SRAM (clock report: SRAM pins 579.0 to 975.8 ps against 482.7 to 940.8 ps

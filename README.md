@@ -45,24 +45,34 @@ pass; size, rtl, routing, drc, lvs, slack, clocks and electrical stay open
 under their pending rows; its figures are in runs/signoff.csv;
 runs/slice_signoff.rst).
 
-The top was taken again from a clean build folder to GDS with the current
-flow (runs/top_layout.rst): the global router now gets M8 at zero capacity
-above M7, since with M7 as its top layer it counted M7 as blocked over every
-slice; the overflow fell from 369,656 (one round, v4) to 758 after ten
-rounds, all horizontal and at most 3 tracks a gcell. Seven passes of the
-detailed router left 30 violations (40.5 minutes), against 940,554 after
-one pass on the first layout. Fill, extraction and GDS followed, and the
-full `signoff run signoff/irc_top.toml -j 8 --record` ran on it:
-SIGNOFF FAIL, with a verdict for every check this time (18 pass; drc
-14 rules, 1,254 markers on the windows that the check ran). Setup misses by 962.3 ps at SS on long top-level wires
-whose buffers were sized on placement estimates, hold by 410.1 ps (hold is
-repaired at no stage of the top), and 27 shorts of the router at the north
-edge of `u_slice3` give 9 LVS shorts. Every miss is a row in
-signoff/pending. On the final netlists the top's scan shift passes, the
-clock report spreads core_clk over 482.7 to 940.8 ps at the top's flops,
-and flat timing fails in both modes at every corner (func setup SS
--1,133.7 ps, hold -410.1 ps). The first layout's record stays in
-runs/top_signoff.rst. The second-stepping ECO has not started.
+The top was rebuilt from its floorplan on the same slice views with four
+changes read off the first layout's paths (runs/top_closure.rst): cells
+that land over a slice where a hub SRAM stands below its south edge now
+slide past the SRAM instead of crossing the slice (the first layout's clock
+buffers there added about 400 ps to their branches, and its worst net
+crossed a slice five times); hold is repaired in the route stage at SS; the
+global route is resistance-aware and takes the critical tenth of the nets
+first; and the final stage's report reads its SPEF back (which was the
+whole of the 905 ps between the flow's report and sign-off's on the first
+layout). Seven detailed-route passes left 333 violations, 279 of them at
+the west edge of queue 1's SRAM. The full `signoff run signoff/irc_top.toml
+-j 10 --record` on the new GDS: SIGNOFF FAIL, 20 checks pass; setup SS
+-304.2 ps (TNS -25.4 ns, was -962.3 ps and -399 ns), TT -92.4 ps, FF met;
+hold SS -82.3 ps, TT -70.9 ps, FF -77.4 ps (was -410.1, -368.8, -345.6);
+LVS 60 shorts and DRC 17 rules with 1,311 markers on the windows that the check ran; gate-level simulation fails from one of its
+four start states (output beats in the first two cycles after power-up,
+before the reset has passed its synchronizer). A timing ECO on the
+extracted database (`make eco-top`) was written and run: its fast-corner
+hold repair put 5,888 buffers at the SRAMs' inputs, its global route
+overflowed by 64,435, and it was stopped and left out of the hand-off; a
+trial of the tree and route stages that clocks the SRAMs two tree levels
+earlier cut the fast corner's hold misses at the SRAM inputs from 1,037 to
+142 (placement estimates) and the global route's WNS from -179.1 to
+-79.2 ps, and is the next change. Every miss is a row in signoff/pending. On the final netlists the
+top's scan shift passes, and flat timing fails in both modes at every
+corner (func setup SS -478.1 ps, hold -82.3 ps). The earlier layouts'
+records stay in runs/top_layout.rst and runs/top_signoff.rst. The
+second-stepping ECO has not started.
 
 The table gives each target against the measured result and the run that
 gave it. Figures before routing rest on placement or global-route
@@ -78,21 +88,21 @@ its full sign-off run on the routed and extracted block.
 | `LANES` | 3 or 4 | 4 | | runs/synth_sizing.rst |
 | Starting utilization of the slice | 54% | 54% (55.1% placed in the final database) | | `make floorplan-slice`; `scripts/check_floorplan.tcl` on `6_final` |
 | SLVT share | at most 35% | 9.2% | | `scripts/check_floorplan.tcl` on `6_final` |
-| Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | -489.1 ps / -7,092 ps (first layout +0.7 ps / 0) | `make place-slice`, `make place-top` (runs/top_floorplan.rst) |
-| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -564.8 ps / -262,831 ps (first layout -107.9 ps / -2,515 ps) | `make cts-slice`, `make cts-top` (runs/top_floorplan.rst) |
-| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -670.3 ps / -450,160 ps on the route's parasitics, after repair on placement parasitics (-326.2 ps there) | `make route-slice`, `make route-top` (runs/top_layout.rst) |
-| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -962.3 ps, 2,256 endpoints, TNS -399 ns (pending; TT -756.7 ps, FF -619.2 ps) | sign-off `slack` (runs/slice_signoff.rst, runs/top_layout.rst) |
-| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -410.1 ps (2,249 endpoints), TT -368.8 ps, FF -345.6 ps (pending; not repaired at any stage) | sign-off `slack` |
-| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 482.7 to 940.8 ps / 393.6 ps (final, SPEF; pending) | `scripts/clock_report.tcl` (runs/top_layout.rst) |
-| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 758 / 30 after seven passes (pending); sign-off `routing` 43 | runs/slice_route.rst, runs/top_layout.rst |
-| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | 14 rules fail, 1,254 markers on 687 of 3,432 windows / 9 shorts (pending) | sign-off `drc`, `lvs` |
+| Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | -190.4 ps / -3,927 ps (earlier layout -489.1 ps / -7,092 ps) | `make place-slice`, `make place-top` (runs/top_closure.rst) |
+| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -187.2 ps / -1,304 ps (earlier layout -564.8 ps / -262,831 ps) | `make cts-slice`, `make cts-top` (runs/top_closure.rst) |
+| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -179.1 ps / -25,432 ps on the route's parasitics, after repair on placement parasitics (-182.9 ps there) | `make route-slice`, `make route-top` (runs/top_closure.rst) |
+| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -304.2 ps, 501 endpoints, TNS -25,390 ps (pending; TT -92.4 ps, FF met) | sign-off `slack` (runs/slice_signoff.rst, runs/top_closure.rst) |
+| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -82.3 ps (471 endpoints), TT -70.9 ps (1,092), FF -77.4 ps (1,806) (pending; repaired at SS in the route stage) | sign-off `slack` |
+| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 451.5 to 816.8 ps (final, SPEF; pending) | `scripts/clock_report.tcl` (runs/top_closure.rst) |
+| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 573 / 333 after seven passes (pending); sign-off `routing` 4 of 27 items pass | runs/slice_route.rst, runs/top_closure.rst |
+| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | 17 rules fail, 1,311 markers on 687 of 3,432 windows / 60 shorts (pending) | sign-off `drc`, `lvs` |
 | IR drop, power | within limits | pass | power pass; static drop 4.38% VDD, 4.26% VSS against 2% (pending) | sign-off `ir`, `power` |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` |
 | Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass on the final netlist | 10 chains, pass on the final netlists | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | `scripts/reset_x.sh` |
 | Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | specification section 12 |
-| Flat timing (both final netlists with SPEFs) | 0 | func setup SS -1,133.7 ps (TNS -434,282 ps), TT -900.3 ps, FF -749.0 ps; hold SS -410.1 ps, TT -368.8 ps, FF -345.6 ps in func and shift; shift setup met (SS +154.4 ps), 74,503 clock pins untimed in shift (pending) | | `scripts/flat_timing.tcl` (runs/top_layout.rst) |
+| Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -478.1 ps (TNS -59,902 ps), TT -239.3 ps, FF -100.4 ps; hold SS -82.3 ps, TT -70.9 ps, FF -77.4 ps in func; shift setup met (SS +159.9 ps), shift hold SS -26.8 ps, TT -39.0 ps, FF -58.4 ps (pending) | `scripts/flat_timing.tcl` (runs/top_closure.rst) |
 | ECO of the second stepping | | not started | not started | |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
