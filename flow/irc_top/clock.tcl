@@ -34,7 +34,48 @@ set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_7
 set clock_cluster_size     24
 set clock_cluster_diameter 40
 set macro_clock_buffer     BUFx8_ASAP7_75t_L
-set balanced_clocks        {core_clk}
+
+# The SRAMs' write inputs need their clock early against the registers that
+# drive them: with each SRAM's own buffer on the output of the nearest leaf
+# buffer, 1,032 SRAM inputs failed hold at FF on placement estimates; one
+# level up, 1,019; two levels up, 173 (-14.7 ps at worst), with the same
+# setup (runs/top_closure.rst, SRAM hold at the fast corner)
+set macro_hoist_levels 2
+
+# Each SRAM's clock buffer moves up the tree through plain buffers, one level
+# at a time: from the output of the buffer that drives its input net to that
+# buffer's input. It stops at a clock gate or the root, so the SRAM stays on
+# its own gating.
+proc hoist_macro_clocks {levels} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach buffer [$block getInsts] {
+        if {![string match clkbuf_macro_* [$buffer getName]]} continue
+        set input [$buffer findITerm A]
+        set done 0
+        for {set level 0} {$level < $levels} {incr level} {
+            set net [$input getNet]
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+            set upper [[$driver findITerm A] getNet]
+            if {$upper eq "NULL"} break
+            $input disconnect
+            $input connect $upper
+            incr done
+        }
+        if {$done != $levels} {
+            utl::warn FLW 80 "[$buffer getName] moved up $done of $levels tree levels"
+        }
+        incr moved $done
+        utl::info FLW 81 "[$buffer getName] on [[$input getNet] getName], $done levels up"
+    }
+    if {$moved == 0} {
+        utl::error FLW 82 "no SRAM clock buffer moved up the tree"
+    }
+}
 
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
@@ -43,20 +84,16 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter
 attach_macro_clocks $sram_clocks $macro_clock_buffer
+hoist_macro_clocks $macro_hoist_levels
 attach_block_clocks $slice_clocks BUFx12f_ASAP7_75t_L
 repair_clock_nets
 log_step clock_tree_synthesis
 
-# The flops sit behind clock gates and a deeper tree, so the SRAMs' own
-# buffers get delay buffers ahead of them up to the registers' mean latency
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach clock $balanced_clocks {
-    balance_macro_clocks $clock BUFx4f_ASAP7_75t_L 25
-}
 pull_off_blocks
 detailed_placement -max_displacement $legal_reach
-log_step balance_macro_clocks
+log_step legalize_tree
 
 # ============================================================================
 # Repair with the built tree
