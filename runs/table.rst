@@ -9,7 +9,8 @@ Implementation runs
 Every run that decided something is listed below with its record. Timing is
 at SS in functional mode, with ideal clocks up to placement and propagated
 clocks from the clock tree on. Hold is the worst hold slack before any hold
-repair (after the route stage's repair in top_closure's detailed-route row),
+repair (after the route stage's repair in the detailed-route rows of top_closure
+and top_sram_clock),
 or n/a where it was not read. Area is the standard-cell area with
 scan flops at synthesis. Overflow and DRC count are those of global and
 detailed routing.
@@ -64,9 +65,21 @@ detailed routing.
    top_closure             irc_top    global route, hold          -179.1     -25,432   repaired     573         n/a          4,778
                                       repair, resistance-aware                 at SS
    top_closure             irc_top    detailed route, seven       -304.2     -25,390   -82.3 (SS),  573         333 router;  4,778
-                                      passes; fill, GDS, full                            -77.4 (FF)               1,311 deck
+                                      passes; fill, GDS, full                          -77.4 (FF)               1,311 deck
                                       sign-off
    top_closure             irc_top    timing ECO (repair at SS,   -304.2     -25,212   n/a          64,435      n/a          4,778
-                                      hold at FF), stopped at                                      (ECO route)
+                                      hold at FF), stopped at                                       (ECO GRT)
                                       its global route
+   slice_signoff           irc_slice  rebuilt on a new machine:   -41.6      -2,280    -40.7 (FF)   0           41,218       20,893
+   (top_sram_clock)                   same figures, sign-off                                                    router
+   top_sram_clock          irc_top    clock tree, SRAM clock      -189.8     -1,272    n/a          n/a         n/a          4,778
+                                      buffers two levels up
+   top_sram_clock          irc_top    global route                -79.2      -3,968    repaired     500         n/a          4,778
+                                                                                       at SS
+   top_sram_clock          irc_top    detailed route, seven       -283.2     -12,220   -81.4 (SS),  500         304 router;  4,778
+                                      passes; fill, GDS, full                          -70.4 (FF)               1,319 deck
+                                      sign-off
+   top_sram_clock          irc_top    trial: buffers over a       -125.6     -2,450    repaired     65          n/a          4,778
+                                      slice to its nearer edge;                        at SS
+                                      global route
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

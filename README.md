@@ -21,7 +21,7 @@ signal wires are not drawn).
 The routed and filled top from `build/irc_top/6_final.def` with its signal
 wiring (`ROUTING=1 scripts/layout_picture.py`): four slices, the north
 slices' buses on M7 over the south ones, the hub along the south edge and
-the notch on the east (runs/top_layout.rst).
+the notch on the east (runs/top_sram_clock.rst; floorplan in runs/top_layout.rst).
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -45,34 +45,43 @@ pass; size, rtl, routing, drc, lvs, slack, clocks and electrical stay open
 under their pending rows; its figures are in runs/signoff.csv;
 runs/slice_signoff.rst).
 
-The top was rebuilt from its floorplan on the same slice views with four
-changes read off the first layout's paths (runs/top_closure.rst): cells
-that land over a slice where a hub SRAM stands below its south edge now
-slide past the SRAM instead of crossing the slice (the first layout's clock
-buffers there added about 400 ps to their branches, and its worst net
-crossed a slice five times); hold is repaired in the route stage at SS; the
-global route is resistance-aware and takes the critical tenth of the nets
-first; and the final stage's report reads its SPEF back (which was the
-whole of the 905 ps between the flow's report and sign-off's on the first
-layout). Seven detailed-route passes left 333 violations, 279 of them at
-the west edge of queue 1's SRAM. The full `signoff run signoff/irc_top.toml
--j 10 --record` on the new GDS: SIGNOFF FAIL, 20 checks pass; setup SS
--304.2 ps (TNS -25.4 ns, was -962.3 ps and -399 ns), TT -92.4 ps, FF met;
-hold SS -82.3 ps, TT -70.9 ps, FF -77.4 ps (was -410.1, -368.8, -345.6);
-LVS 60 shorts and DRC 17 rules with 1,311 markers on the windows that the check ran; gate-level simulation fails from one of its
-four start states (output beats in the first two cycles after power-up,
-before the reset has passed its synchronizer). A timing ECO on the
-extracted database (`make eco-top`) was written and run: its fast-corner
-hold repair put 5,888 buffers at the SRAMs' inputs, its global route
-overflowed by 64,435, and it was stopped and left out of the hand-off; a
-trial of the tree and route stages that clocks the SRAMs two tree levels
-earlier cut the fast corner's hold misses at the SRAM inputs from 1,037 to
-142 (placement estimates) and the global route's WNS from -179.1 to
--79.2 ps, and is the next change. Every miss is a row in signoff/pending. On the final netlists the
-top's scan shift passes, and flat timing fails in both modes at every
-corner (func setup SS -478.1 ps, hold -82.3 ps). The earlier layouts'
-records stay in runs/top_layout.rst and runs/top_signoff.rst. The
-second-stepping ECO has not started.
+Both levels were rebuilt from a clean build folder (runs/top_sram_clock.rst).
+The slice came out with every stage figure and sign-off figure as before.
+The top's tree now hangs each queue SRAM's clock buffer two tree levels
+above the leaf buffer nearest the SRAM, in place of delay buffers ahead of
+it, so that the SRAMs are clocked before the registers that write them
+(448 to 556 ps against the flops' 464 to 796 ps at SS): the route stage's
+hold buffers fell from 2,523 to 1,152 and the global route's overflow from
+573 to 500. The earlier changes stand (runs/top_closure.rst): cells that
+land over a slice slide past the hub's SRAMs to the slice's south edge,
+hold is repaired in the route stage at SS, the global route is
+resistance-aware, and the final stage's report reads its SPEF back. Seven
+detailed-route passes left 304 violations, 265 of them at the west edge of
+queue 1's SRAM, where the hub's east-west wires cross the SRAM on M6 and
+its 512 data pins are reached. The full `signoff run signoff/irc_top.toml
+-j 12 --record` on the new GDS: SIGNOFF FAIL, 20 checks pass; setup SS
+-283.2 ps (TNS -12.2 ns, 245 endpoints; was -304.2 ps, -25.4 ns, 501), TT
+-77.1 ps, FF met; hold SS -81.4 ps, TT -69.1 ps, FF -70.4 ps (1,132
+endpoints, was 1,806); LVS 51 shorts and DRC 17 rules with 1,319 markers
+on the windows that the check ran. Gate-level simulation passes every test
+from every start state; its one failure is the pending row that no longer
+had a miss under it, now removed. The bench's beat monitor still reads
+`out_valid` from time zero while the interface promises it low only from
+the third edge after `core_rst_n` falls (interface, section 6.1), so a
+start state can show a beat in the first two cycles; this weakness is
+recorded in runs/top_sram_clock.rst. The worst setup path is a north
+slice's output whose first buffer stands in the hub, 207 um away across
+the south slice (317 ps of wire behind the slice's BUFx2); a trial that
+sends such buffers to the nearer slice edge, into the channel between the
+slice rows, cut the global route's overflow from 500 to 65; it is recorded
+there and is not yet in the flow. A timing ECO on the
+extracted database (`make eco-top`) exists and is not part of the
+hand-off; it has not run on this layout. Every miss is a row in
+signoff/pending. On the final netlists both levels' scan shift passes, and
+flat timing fails in both modes at every corner (func setup SS -451.9 ps,
+hold -81.4 ps). The earlier layouts' records stay in runs/top_closure.rst,
+runs/top_layout.rst and runs/top_signoff.rst. The second-stepping ECO has
+not started.
 
 The table gives each target against the measured result and the run that
 gave it. Figures before routing rest on placement or global-route
@@ -89,20 +98,20 @@ its full sign-off run on the routed and extracted block.
 | Starting utilization of the slice | 54% | 54% (55.1% placed in the final database) | | `make floorplan-slice`; `scripts/check_floorplan.tcl` on `6_final` |
 | SLVT share | at most 35% | 9.2% | | `scripts/check_floorplan.tcl` on `6_final` |
 | Placed setup WNS / TNS, ideal clocks | WNS no worse than -47 ps | -0.2 ps / -0.2 ps | -190.4 ps / -3,927 ps (earlier layout -489.1 ps / -7,092 ps) | `make place-slice`, `make place-top` (runs/top_closure.rst) |
-| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -187.2 ps / -1,304 ps (earlier layout -564.8 ps / -262,831 ps) | `make cts-slice`, `make cts-top` (runs/top_closure.rst) |
-| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -179.1 ps / -25,432 ps on the route's parasitics, after repair on placement parasitics (-182.9 ps there) | `make route-slice`, `make route-top` (runs/top_closure.rst) |
-| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -304.2 ps, 501 endpoints, TNS -25,390 ps (pending; TT -92.4 ps, FF met) | sign-off `slack` (runs/slice_signoff.rst, runs/top_closure.rst) |
-| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -82.3 ps (471 endpoints), TT -70.9 ps (1,092), FF -77.4 ps (1,806) (pending; repaired at SS in the route stage) | sign-off `slack` |
-| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 451.5 to 816.8 ps (final, SPEF; pending) | `scripts/clock_report.tcl` (runs/top_closure.rst) |
-| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 573 / 333 after seven passes (pending); sign-off `routing` 4 of 27 items pass | runs/slice_route.rst, runs/top_closure.rst |
-| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | 17 rules fail, 1,311 markers on 687 of 3,432 windows / 60 shorts (pending) | sign-off `drc`, `lvs` |
+| Setup WNS / TNS after the clock tree | 0 | -21.4 ps / -33.1 ps | -189.8 ps / -1,272 ps (first layout -564.8 ps / -262,831 ps) | `make cts-slice`, `make cts-top` (runs/top_sram_clock.rst) |
+| Setup WNS / TNS at global route | 0 | -10.9 ps / -43.7 ps (repaired) | -79.2 ps / -3,968 ps on the route's parasitics, after repair on placement parasitics (-182.9 ps there) | `make route-slice`, `make route-top` (runs/top_sram_clock.rst) |
+| Setup WNS at SS, sign-off | 0 | -41.6 ps, 229 endpoints, TNS -2,280 ps (pending) | -283.2 ps, 245 endpoints, TNS -12,220 ps (pending; TT -77.1 ps, FF met) | sign-off `slack` (runs/slice_signoff.rst, runs/top_sram_clock.rst) |
+| Hold WNS, sign-off | 0 | TT -24.3 ps (580 endpoints), FF -40.7 ps (1,433 endpoints) (pending) | SS -81.4 ps (477 endpoints), TT -69.1 ps (678), FF -70.4 ps (1,132) (pending; repaired at SS in the route stage) | sign-off `slack` (runs/top_sram_clock.rst) |
+| Clock insertion / spread at the flops (project's clock report) | | 303 to 451 ps / 100 ps (final, SPEF) | 464.1 to 795.7 ps at the flops, 448.1 to 556.3 ps at the SRAMs (final, SPEF; pending) | `scripts/clock_report.tcl` (runs/top_sram_clock.rst) |
+| Routing overflow / router violations | 0 / 0 | 0 / 41,218 after one pass (pending); sign-off `routing` 27,699 | 500 / 304 after seven passes (pending); sign-off `routing` 4 of 24 items pass | runs/slice_route.rst, runs/top_sram_clock.rst |
+| DRC (kit deck) / LVS | clean | 12 rules fail, 829 markers / 1,739 shorts (pending) | 17 rules fail, 1,319 markers on 687 of 3,432 windows / 51 shorts (pending) | sign-off `drc`, `lvs` (runs/top_sram_clock.rst) |
 | IR drop, power | within limits | pass | power pass; static drop 4.38% VDD, 4.26% VSS against 2% (pending) | sign-off `ir`, `power` |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | `signoff run --only mutants` |
 | Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass on the final netlist | 10 chains, pass on the final netlists | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | `scripts/reset_x.sh` |
 | Die | | 257.0 x 177.1 um | L outline in a 779.0 x 435.2 um box, notch 25.0% | specification section 12 |
-| Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -478.1 ps (TNS -59,902 ps), TT -239.3 ps, FF -100.4 ps; hold SS -82.3 ps, TT -70.9 ps, FF -77.4 ps in func; shift setup met (SS +159.9 ps), shift hold SS -26.8 ps, TT -39.0 ps, FF -58.4 ps (pending) | `scripts/flat_timing.tcl` (runs/top_closure.rst) |
+| Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -451.9 ps (TNS -50,087 ps), TT -224.2 ps, FF -91.4 ps; hold SS -81.4 ps, TT -69.1 ps, FF -70.4 ps in func; shift setup met (SS +162.2 ps), shift hold SS -11.9 ps, TT -35.3 ps, FF -55.7 ps (pending) | `scripts/flat_timing.tcl` (runs/top_sram_clock.rst) |
 | ECO of the second stepping | | not started | not started | |
 
 Open items are listed with their figures in [signoff/pending](signoff/pending).
