@@ -82,4 +82,7 @@ detailed routing.
    top_sram_clock          irc_top    trial: buffers over a       -125.6     -2,450    repaired     65          n/a          4,778
                                       slice to its nearer edge;                        at SS
                                       global route
+   top_sram_clock          irc_top    trial: detailed route,      -173.7     -2,758    n/a          65          0 router     4,778
+                                      seven passes; extracted,
+                                      no sign-off
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

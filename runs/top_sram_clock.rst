@@ -139,8 +139,28 @@ crowd the hub at the west edge of queue 1's SRAM. At global route the
 trial's worst paths are inside the scaler
 (``u_scale.mult_chunk`` to ``g_multiplier[*].value``), not slice outputs;
 since the global route's estimates missed 210 ps on exactly the wire that
-the change splits, the trial is judged only after detailed routing and
-extraction (below).
+the change splits, the trial went on through detailed routing and the
+final stage (``make build/irc_top/6_final.odb THREADS=14`` in the scratch
+build, after this layout's sign-off; no GDS, no sign-off):
+
+.. code-block:: text
+
+   figure                      trial                  committed flow
+   detailed route, 7 passes    15,286; 2,552; 1,640;  18,038; 4,482; 3,649;
+                               36; 5; 5; 0            426; 345; 339; 304
+                               (54 min, 14 threads,   (54 min, 12 threads)
+                               peak 15.6 GB)
+   final, extracted (ps)       -173.7 / -2,757.8      -283.2 / -11,989.3
+   worst paths                 u_slice0 to scan_out[1] and [0] (func mode
+                               of the flow, scan_en free), then the
+                               scaler's u_scale.mult_chunk to
+                               g_multiplier[*].value (-108.4 ps)
+
+The router finished clean, and no slice output is among the worst paths.
+The change is not in the committed flow: this session's sign-off is that
+of the committed flow, and the trial's layout has not been signed off. It
+is the next change of ``pull_off_blocks``, to be taken through the full
+flow and sign-off at one thread count.
 
 Top: sign-off
 =============
@@ -260,7 +280,8 @@ Reading and next steps
 
 - Nets from the north slices' outputs to the hub: the first buffer must
   stand in the channel under the slice's pin, not in the hub; the trial
-  above changes ``pull_off_blocks`` for that.
+  above changes ``pull_off_blocks`` for that, and routed clean with
+  -173.7 ps extracted.
 - Queue 1's SRAM as a barrier: the hub's east-west wires and the SRAM's
   512 data pins meet at its west edge, where the router's violations, the
   LVS shorts and the overflow are. A routing channel under the SRAM (it

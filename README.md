@@ -73,8 +73,9 @@ recorded in runs/top_sram_clock.rst. The worst setup path is a north
 slice's output whose first buffer stands in the hub, 207 um away across
 the south slice (317 ps of wire behind the slice's BUFx2); a trial that
 sends such buffers to the nearer slice edge, into the channel between the
-slice rows, cut the global route's overflow from 500 to 65; it is recorded
-there and is not yet in the flow. A timing ECO on the
+slice rows, cut the global route's overflow from 500 to 65 and routed
+clean (0 router violations, -173.7 ps extracted, without sign-off); it is
+recorded there and is not yet in the flow. A timing ECO on the
 extracted database (`make eco-top`) exists and is not part of the
 hand-off; it has not run on this layout. Every miss is a row in
 signoff/pending. On the final netlists both levels' scan shift passes, and
