@@ -93,7 +93,11 @@ dfflibmap -liberty $seq_lib -dont_use *DFFHQx4* -dont_use *DFFLQ* -dont_use *ASR
 opt {*}$flop_opts
 
 # Combinational mapping
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+# The and-or cells below left most of the first detailed-route pass's M2
+# end-of-line keep-outs between two nets of their own pins (0.12 to 1.0
+# markers a cell, against 0.01 for the simple gates; runs/slice_rebuild.rst),
+# so they are not mapped; flow/lib/flow.tcl bars them from repair too
+set dont_use [list *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* {*}$::pin_access_dont_use]
 set abc_args [list -D $::env(SYNTH_DELAY) -constr $out_dir/abc.constr]
 foreach lib $cell_libs {
     lappend abc_args -liberty $lib

@@ -56,6 +56,11 @@ estimate_parasitics -placement
 foreach clock $balanced_clocks {
     balance_macro_clocks $clock BUFx4f_ASAP7_75t_L 25
 }
+# The port registers hang on leaves of the ungated tree, which came in up to
+# 42 ps before the gated lanes that set the mean: their leaves get delay
+# buffers up to the mean, so that input setup and fast-corner hold both
+# start from it
+balance_port_registers core_clk {core_clk scan_en} BUFx4f_ASAP7_75t_L 12
 detailed_placement
 log_step balance_macro_clocks
 

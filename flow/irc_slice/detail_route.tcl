@@ -34,13 +34,18 @@ log_step load
 # Detailed route
 # ============================================================================
 
-# The first call runs the router's first two passes, each later call its
-# first passes_per_call passes, until no violation is left or max_calls have
-# run; max_calls of 0 takes the route as it stands. One pass over this block
-# takes 15 to 60 minutes at twelve threads (runs/slice_route.rst).
-set first_passes    2
-set passes_per_call 6
-set max_calls       8
+# Every call of the router counts its passes from 0 again, so a route split
+# into calls does not follow the schedule of one run, whose later passes
+# raise the costs on the markers: the call resumed from the first pass's
+# checkpoint still counted 14,555 violations at 30% of its pass
+# (runs/slice_closure.rst). The first call therefore runs the router's
+# whole schedule, up to its 64th pass or no violation; a later call (a
+# resumed session, or more calls) goes on from the checkpoint. max_calls of
+# 0 takes the route as it stands. The first pass over this block takes 17
+# minutes at twelve threads and up to 43 GB (runs/slice_closure.rst).
+set first_passes    64
+set passes_per_call 64
+set max_calls       1
 if {[info exists ::env(DRT_FIRST)]}  { set first_passes $::env(DRT_FIRST) }
 if {[info exists ::env(DRT_PASSES)]} { set passes_per_call $::env(DRT_PASSES) }
 if {[info exists ::env(DRT_CALLS)]}  { set max_calls $::env(DRT_CALLS) }

@@ -82,6 +82,18 @@ set buffer_keepout [expr {($buffer_width + $macro_halo) * (2 * $buffer_height + 
 set free_area      [expr {$cell_area / $utilization}]
 set core_width     [snap [expr {($free_area + $bank_keepout + $buffer_keepout) / $core_height}] $site_width]
 
+# The outline was frozen at RTL freeze (specification section 6): the top's
+# floorplan and the pin order rest on it. The width that the cell area would
+# give is reported; a netlist that needs more room than the frozen outline
+# stops here.
+set sized_width $core_width
+set core_width  [expr {[lindex $die_outline 0] - 2 * $core_margin}]
+if {abs($core_height + 2 * $core_margin - [lindex $die_outline 1]) > 1e-6} {
+    utl::error FLW 33 "core height $core_height does not fit the frozen outline $die_outline"
+}
+if {$sized_width > $core_width + 1e-6} {
+    utl::warn FLW 34 [format "the cell area asks for a core %.3f um wide, the frozen outline gives %.3f um" $sized_width $core_width]
+}
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 utl::info FLW 31 [format "cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -37,9 +37,20 @@ log_step global_route
 # ============================================================================
 
 set hold_margin 8
+# The second stepping limits data-net transitions to 100 ps, and its ECO may
+# change at most 4% of the cells; the repair trial on the first stepping
+# needed 1,722 slew buffers (runs/revb_trial.rst). The route stage's repair
+# therefore keeps data nets 35% under the 150 ps limit (97.5 ps).
+set slew_margin 35
 
 global_route -start_incremental
+# The scan enable is held at 0 in functional mode and repair_design leaves
+# constant nets alone: after placement only, its tree kept slews up to
+# 299 ps at the clock gates' SE pins at SS (runs/slice_closure.rst), so the
+# case analysis is lifted here too while the enable tree is buffered
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $repair_tns
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

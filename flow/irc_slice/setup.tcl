@@ -14,6 +14,8 @@ set macros     {fakeram_256x128 fakeram7_64x256}
 # ============================================================================
 
 set utilization    0.54
+# Die outline frozen at RTL freeze, um (width, height)
+set die_outline    {256.986 177.120}
 set row_height     0.270
 set site_width     0.054
 set core_margin    1.080

@@ -125,11 +125,17 @@ proc leaf_nets_of {block} {
 # The tree builder hangs a register on an upper tree net at times (lane 0's
 # rst_reg at 145 ps of clock slew, 95 um from the net's driver, on a net that
 # also fed 12 leaf buffers): each such register moves to the nearest leaf
-# net of the same root
-proc rehang_stray_registers {} {
+# net of the same root. Where that leaf lies more than max_distance um away
+# (rst_reg then hung on a leaf 100 um off, at 87.6 ps of slew at TT,
+# runs/slice_closure.rst), the register gets a leaf buffer of its own beside
+# it on the upper net instead.
+proc rehang_stray_registers {{max_distance 30.0} {buffer_master BUFx8_ASAP7_75t_L}} {
     set block [ord::get_db_block]
     set leaves [leaf_nets_of $block]
+    set limit [expr {$max_distance * [$block getDbUnitsPerMicron]}]
+    set master [[ord::get_db] findMaster $buffer_master]
     set moved 0
+    set own 0
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]]} continue
         set net [[$inst findITerm Y] getNet]
@@ -138,8 +144,8 @@ proc rehang_stray_registers {} {
         set buffers 0
         foreach sink [$net getITerms] {
             if {[$sink isOutputSignal]} continue
-            set master [[[$sink getInst] getMaster] getName]
-            if {[regexp {^(SDFH|DFF)} $master]} { lappend strays $sink } elseif {[regexp {^(clkbuf|delaybuf)} [[$sink getInst] getName]]} { incr buffers }
+            set master_name [[[$sink getInst] getMaster] getName]
+            if {[regexp {^(SDFH|DFF)} $master_name]} { lappend strays $sink } elseif {[regexp {^(clkbuf|delaybuf)} [[$sink getInst] getName]]} { incr buffers }
         }
         if {$buffers == 0 || ![llength $strays]} continue
         set root [[tree_root_of $net] getId]
@@ -155,13 +161,26 @@ proc rehang_stray_registers {} {
                     set best_distance $distance
                 }
             }
-            if {$best eq ""} continue
+            if {$best ne "" && $best_distance <= $limit} {
+                $sink disconnect
+                $sink connect $best
+                incr moved
+                continue
+            }
+            set name clkbuf_stray_$own
+            set buffer [odb::dbInst_create $block $master $name]
+            set leaf_net [odb::dbNet_create $block ${name}_net]
+            $leaf_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
             $sink disconnect
-            $sink connect $best
-            incr moved
+            $sink connect $leaf_net
+            [$buffer findITerm Y] connect $leaf_net
+            $buffer setLocation {*}[[$sink getInst] getLocation]
+            $buffer setPlacementStatus PLACED
+            incr own
         }
     }
-    utl::info FLW 84 "$moved registers moved from upper tree nets to their nearest leaf net"
+    utl::info FLW 84 "$moved registers moved from upper tree nets to their nearest leaf net, $own given a leaf buffer of their own"
 }
 
 # Tree buffers whose sinks see more than the target slew are sized up one
@@ -266,6 +285,126 @@ proc balance_macro_clocks {clock buffer_master tolerance {max_stages 12}} {
         utl::info FLW 54 [format "%s: %d delay buffers, %.1f ps against a register mean of %.1f ps" \
             $pin_name [lindex $chain 2] [get_property [get_pins $pin_name] arrival_max_rise] $target]
     }
+}
+
+# ============================================================================
+# Port registers against the registers' mean latency
+# ============================================================================
+
+# Flops next to the ports: those whose D pin an input port reaches through
+# buffers and inverters only, and those whose output reaches an output port
+# so. Clock, enable and reset ports are left out by name.
+proc port_register_clock_pins {skip_ports {max_depth 6}} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set skip 0
+        foreach pattern $skip_ports {
+            if {[string match $pattern $name]} { set skip 1 }
+        }
+        if {$skip} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set frontier [list $net]
+        for {set depth 0} {$depth < $max_depth && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    set output [$iterm isOutputSignal]
+                    if {$input == $output} continue
+                    if {[regexp {^(SDFH|DFF)} $master]} {
+                        dict set found [$inst getName]/CLK 1
+                    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                        foreach other [$inst getITerms] {
+                            if {[$other isOutputSignal] != $input} continue
+                            if {[[$other getMTerm] getSigType] in {POWER GROUND}} continue
+                            if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    return [dict keys $found]
+}
+
+# The port budgets count from the registers' mean clock arrival, so a port
+# register clocked early loses setup on its input path and one clocked late
+# needs hold delay on it at the fast corner. The slice's input registers
+# sat on leaves of the ungated tree from 42 ps early to on time at SS while
+# the gated lanes set the mean (runs/slice_closure.rst). Each leaf buffer
+# whose port registers arrive, on average, more than tolerance before the
+# mean gets delay buffers ahead of it, one a round.
+proc balance_port_registers {clock skip_ports buffer_master tolerance {max_stages 4}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set target [mean_register_latency $clock]
+
+    # Leaf buffer instance name -> port register clock pins on its net
+    set leaves {}
+    foreach pin_name [port_register_clock_pins $skip_ports] {
+        set iterm [[$block findInst [file dirname $pin_name]] findITerm CLK]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+        if {[clock_source_of_net $net] ne $clock} continue
+        dict lappend leaves [$driver getName] $pin_name
+    }
+
+    set added 0
+    set heads {}
+    for {set round 0} {$round < $max_stages} {incr round} {
+        set this_round 0
+        dict for {leaf pins} $leaves {
+            set sum 0.0
+            foreach pin_name $pins {
+                set sum [expr {$sum + [get_property [get_pins $pin_name] arrival_max_rise]}]
+            }
+            set mean [expr {$sum / [llength $pins]}]
+            if {$mean >= $target - $tolerance} continue
+            set head [expr {[dict exists $heads $leaf] ? [dict get $heads $leaf] : [$block findInst $leaf]}]
+            set name ${leaf}_port_delay$round
+            set delay [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set input [[$head findITerm A] getNet]
+            [$head findITerm A] disconnect
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $net
+            [$head findITerm A] connect $net
+            $delay setLocation {*}[$head getLocation]
+            $delay setPlacementStatus PLACED
+            dict set heads $leaf $delay
+            incr this_round
+        }
+        incr added $this_round
+        if {$this_round == 0} break
+        estimate_parasitics -placement
+    }
+
+    set early 0.0
+    set late 0.0
+    set count 0
+    dict for {leaf pins} $leaves {
+        foreach pin_name $pins {
+            set offset [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $target}]
+            set early [expr {min($early, $offset)}]
+            set late [expr {max($late, $offset)}]
+            incr count
+        }
+    }
+    utl::info FLW 110 [format "%d port registers on %d leaves, %d delay buffers: %.1f to %+.1f ps about a register mean of %.1f ps" \
+        $count [dict size $leaves] $added $early $late $target]
+    return $added
 }
 
 # Hardened blocks carry their own tree, so their clock pins join the output

@@ -71,7 +71,7 @@ proc corner_copy {lib corner corners} {
 
 # Tiny cells crowd the pins, and DFFHQx4 has no scan twin
 proc set_cell_rules {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *ASRHQN* *DHL* *DLL*}
+    set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *ASRHQN* *DHL* *DLL* {*}$::pin_access_dont_use]
 }
 
 # Kit wire model, with the clock on M5 where the tree is routed

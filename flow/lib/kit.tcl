@@ -5,6 +5,14 @@
 set ::kit_dir  $::env(FLOW_HOME)/platforms/asap7
 set ::flavours {L R SL}
 
+# And-or cells whose own pins the detailed router could not reach cleanly
+# from M2: after the slice's first pass they carried 7,256 of the 8,823 M2
+# end-of-line keep-outs, 0.12 (AO21x1) to 1.0 (AO221x1) markers a cell
+# against 0.01 for the simple gates, and 8,102 of the 8,823 lay between two
+# nets on pins of the one cell (scripts/drc_by_cell.py,
+# runs/slice_rebuild.rst). Synthesis maps around them.
+set ::pin_access_dont_use {AO21x*_ASAP7* AO221x*_ASAP7* AO222x*_ASAP7* AO32x*_ASAP7* OA211x*_ASAP7* OA22x*_ASAP7* OA222x*_ASAP7*}
+
 # Standard-cell Liberty of one corner (SS, TT or FF), flops first
 proc kit_liberty {corner {flavours {}}} {
     if {$flavours eq ""} { set flavours $::flavours }
