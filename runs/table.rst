@@ -103,4 +103,16 @@ detailed routing.
                                                                                        -13.9 (FF)
    slice_closure           irc_slice  detailed route, first       -50.8      -2,643    n/a          0           42,807       20,495
                                       pass; fill, extraction                                                    router
+   slice_rebuild           irc_slice  synthesis without seven     -43.3      -43.3     n/a          n/a         n/a          22,022
+                                      and-or families; placement
+   slice_rebuild           irc_slice  port leaves balanced;       -81.4      -10,489   repaired     n/a         n/a          22,022
+                                      clock tree                                       at SS, FF
+   slice_rebuild           irc_slice  global route, repaired      -49.8      -16,116   5,726 +      0           n/a          22,022
+                                                                                       1,032 buf.
+   slice_rebuild           irc_slice  detailed route, 64 passes   -40.9      -2,392    n/a          0           2 router     22,022
+                                      in one call; extracted
+   slice_rebuild           irc_top    top on the new slice        -199.3     -16,569   10,823 buf.  57          n/a          n/a
+                                      views; global route                              (capped)
+   slice_rebuild           irc_top    top on the old slice        -206.6     -6,718    8,483 buf.   328         n/a          n/a
+                                      views; global route
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
