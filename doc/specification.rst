@@ -373,6 +373,14 @@ south edge on M5, next to the port registers. Signals use M1 to M6, and the
 supply pins are the M6 straps of a grid with M1 and M2 rails and M5 and M6
 straps.
 
+The outline was sized at RTL freeze for the netlist synthesized then
+(20,495.2 um2 of standard cells with scan flip-flops) and is kept as fixed:
+256.986 x 177.120 um. The netlist of runs/slice_rebuild.rst is mapped
+without seven and-or cell families for pin access and has 22,022.0 um2, so
+it starts at 58.0% in the same outline. ``scripts/check_floorplan.tcl``
+holds the die to the fixed outline and the core to the width that 54% gave
+at freeze, and reports each netlist's own starting utilization.
+
 .. table:: Slice floorplan
 
    ============================  ===============================

@@ -15,6 +15,8 @@ source flow/$level/setup.tcl
 set targets [dict create \
     irc_slice [dict create \
         utilization    0.54 \
+        freeze_cell_area 20495.2 \
+        outline        {256.986 177.120} \
         max_place_util 0.75 \
         max_slvt_share 0.35 \
         plain_flops    {} \
@@ -85,14 +87,13 @@ if {$supply_pins ne [dict get $target supply_pins]} {
 # Utilization
 # ============================================================================
 
-# The floorplan stage records the starting utilization it sized the core for
+# The floorplan stage records the starting utilization of the netlist that
+# it placed
 set recorded [odb::dbDoubleProperty_find $block starting_utilization]
 if {$recorded eq "NULL"} {
     fail "the floorplan recorded no starting utilization"
-} elseif {![dict exists $target utilization]} {
-    utl::info CHK 6 [format "starting utilization %.3f" [$recorded getValue]]
-} elseif {abs([$recorded getValue] - [dict get $target utilization]) > 0.01} {
-    fail [format "starting utilization %.3f, target %.3f" [$recorded getValue] [dict get $target utilization]]
+} else {
+    utl::info CHK 6 [format "starting utilization %.3f of this netlist" [$recorded getValue]]
 }
 
 set macros {}
@@ -115,6 +116,49 @@ set placed_util [expr {$cell_area / $free_area}]
 utl::info CHK 3 [format "placed utilization %.3f of %.0f um2 free rows" $placed_util $free_area]
 if {$placed_util > [dict get $target max_place_util]} {
     fail [format "placed utilization %.3f above %.2f" $placed_util [dict get $target max_place_util]]
+}
+
+# ============================================================================
+# Outline fixed at RTL freeze
+# ============================================================================
+
+# The slice is a rectangle sized for 54% starting utilization at RTL freeze
+# (specification sections 6 and 9.1): the netlist synthesized then had
+# 20,495.2 um2 of standard cells with scan flops (floorplan log FLW-0031 of
+# runs/slice_closure.rst), and its core width follows from that area over
+# 54%, plus the two macro columns with their halos, over the core height,
+# rounded up to a site. The outline stays as it was fixed then: the die must
+# be that rectangle, whatever a later netlist's own starting utilization.
+if {[dict exists $target freeze_cell_area]} {
+    set site_w  [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set core_w  [um [$core dx]]
+    set core_h  [um [$core dy]]
+    set columns {}
+    foreach inst $macros {
+        dict lappend columns [[$inst getMaster] getName] $inst
+    }
+    set keepout 0.0
+    dict for {master insts} $columns {
+        set m [[lindex $insts 0] getMaster]
+        set w [um [$m getWidth]]
+        set h [um [$m getHeight]]
+        set n [llength $insts]
+        # Each column: macro width and one halo beside it, the stacked
+        # heights with a halo between (banks) or at both ends (buffers)
+        set halos [expr {$master eq "fakeram_256x128" ? 1 : 2}]
+        set keepout [expr {$keepout + ($w + $macro_halo) * ($n * $h + $halos * $macro_halo)}]
+    }
+    set sized_w [expr {ceil((([dict get $target freeze_cell_area] / [dict get $target utilization]) + $keepout) / $core_h / $site_w - 1e-6) * $site_w}]
+    utl::info CHK 12 [format "core %.3f x %.3f um; sized at RTL freeze for %.2f starting utilization: %.3f um wide" \
+        $core_w $core_h [dict get $target utilization] $sized_w]
+    if {abs($core_w - $sized_w) > 0.5 * $site_w} {
+        fail [format "core width %.3f um, the outline fixed at RTL freeze gives %.3f um" $core_w $sized_w]
+    }
+    lassign [dict get $target outline] outline_w outline_h
+    if {abs([um [$die dx]] - $outline_w) > 1e-3 || abs([um [$die dy]] - $outline_h) > 1e-3} {
+        fail [format "die %.3f x %.3f um, the outline fixed at RTL freeze is %.3f x %.3f um" \
+            [um [$die dx]] [um [$die dy]] $outline_w $outline_h]
+    }
 }
 
 # ============================================================================
