@@ -15,7 +15,8 @@ scaler and the register port. The target is ASAP7 at 1.06 GHz (943 ps) at SS
 The routed top of runs/top_sram_clock.rst with its signal wiring, drawn by
 `ROUTING=1 scripts/layout_picture.py`: four slices, the north slices' buses
 on M7 over the south ones, the hub along the south edge and the notch on
-the east. The slice of this build is drawn in doc/images/irc_slice_route.png.
+the east. The slice of this build (runs/slice_rebuild.rst, routed to two
+router violations) is drawn in doc/images/irc_slice_route.png.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the notes
@@ -42,6 +43,13 @@ Closed:
   (runs/mutants.rst).
 - The slot-level, four-state reset and scan shift checks pass. The slice's
   size passes against the corrected limit of 312,000 cells.
+- The slice's detailed route converges: one call of the router with its
+  whole schedule takes the first pass's 31,272 violations to 2 in 56
+  minutes, and the slice's DRC, LVS and IR checks pass on that layout
+  (runs/slice_rebuild.rst). The cause of most M2 markers was pin access
+  inside seven and-or cell families, which synthesis no longer maps.
+- The slice's equivalence with the RTL (`rtl`) and its clock checks
+  (`clocks`: clock slew, port-register skew) pass on this build.
 - Both levels reach GDS and a full sign-off run, every miss with its
   pending row. Hand-off views of rev A are built by `make handoff`
   (runs/handoff.rst), and the slice's pin order is a generated, checked
@@ -51,48 +59,43 @@ Closed:
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- The slice's detailed route. Its first pass leaves about 42,800 violations
-  and the router's memory reaches the machine's 47 GB in the second pass;
-  a route resumed from a checkpoint stopped on pins without an access point
-  (DRT-1231); the flow now takes the wires off those nets and runs again,
-  which in one trial carried the pass on for 8.5 minutes until three more
-  pins stopped it (runs/slice_closure.rst). DRC, LVS and the routing check follow
-  from it at both levels.
-- Timing: setup at SS and hold at every corner at both levels (the slice's
-  misses are all at its `in_data` inputs), clock slew at both levels, the
-  top's port skew, and flat timing. The top's tree spreads its registers
-  over 270 ps; the tree builder's settings, delay padding at the leaves and
-  a per-slice clock feed were tried and recorded, and none closed it
-  (runs/top_channel_hold.rst).
-- The top's static IR drop (4.38% against 2%): a new grid and bump map are
-  in the flow and read 0.97% at the floorplan stage, not yet laid out
-  (runs/top_ir.rst).
-- Equivalence of the slice: the synthesis now keeps every flip-flop, and
-  the check passes on the new synthesized netlist, but the layout is not
-  yet rebuilt from it (runs/slice_equiv.rst).
+- The slice's routing check: two M4 spacings where the upper SRAM of each
+  stacked pair abuts the lower one (runs/slice_rebuild.rst); the next
+  floorplan leaves a gap between them.
+- Slice timing: setup SS -48.7 ps and hold down to -48.9 ps, all at the
+  `in_data` inputs, whose registers this build delayed to the registers'
+  mean clock; the port budget's arithmetic says they should be clocked
+  early instead (runs/slice_rebuild.rst). Slew over 150 ps at the A pins of
+  the sequencer's gated-clock leaf buffers.
+- The top: rebuilt to global route on this slice's views only, where hold
+  repair ran into its buffer cap (10,823 buffers) at -199.3 ps of setup;
+  its signed-off figures are still those of runs/top_sram_clock.rst, read
+  through slice views without the slices' wires. Its clock tree spreads
+  its registers over 270 ps; three attempts are recorded and none closed
+  it (runs/top_channel_hold.rst). Its static IR drop (4.38% against 2%)
+  has a new grid and bump map in the flow, not yet signed off
+  (runs/top_ir.rst). Flat timing follows the top.
 - Weaknesses found and not yet fixed: the top bench's register-port check
   skips the power-on reset, while the interface promises `reg_ack` low from
   the third `reg_clk` edge; the top's DRC runs on the 687 of 3,432 windows
   that the sign-off command samples, and no check over every window has
   run; the kit's RVT SS and FF libraries disagree on the timing groups of
-  XOR2, XNOR2 and HAxp5 (28 STA-1111 warnings in the two-corner sessions).
-- Rev B: its ECO, constraints, sign-off configurations and ECO check exist;
-  only the repair session has run, which changes 5.76% of the slice's cells
-  and 31.8% of the top's against 4% allowed (runs/revb_trial.rst).
+  XOR2, XNOR2 and HAxp5 (28 STA-1111 warnings in the two-corner sessions);
+  the slice's netlist without the and-or families starts at 58.0% in the
+  outline that 54% of the netlist at RTL freeze fixed (specification 9.1).
+- Rev B: its ECO, constraints, sign-off configurations and ECO check exist.
+  On this rev A the repair session changes 2,708 of the slice's cells
+  (1.6%, against 5.76% on the last rev A); its route and sign-off have not
+  run on it (runs/slice_rebuild.rst, runs/revb_trial.rst).
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
 
-This build (runs/slice_closure.rst) rebuilt the slice from its floorplan
-with hold repaired at SS and FF in both modes, the port loads that the top
-presents, pin-density padding, a repaired clock tree and a resumable route.
-The top was not rebuilt: its figures are those of runs/top_sram_clock.rst,
-which read the slices through views written without the slices' wires, so
-they are optimistic by about 135 ps on the slices' outputs
-(runs/handoff.rst). Its flow now sends repair buffers over a slice to the
-slice's nearer edge and repairs hold at both corners; on corrected views
-that gives -94.1 ps at global route with 5,584 hold buffers, not yet routed
-(runs/top_channel_hold.rst).
+This build (runs/slice_rebuild.rst) rebuilt the slice from synthesis at
+commit 0e1e20e: the and-or cells that blocked pin access barred, the port
+registers' leaves balanced to the registers' mean, a leaf of its own for a
+far stray register, the scan enable repaired at the route stage and one
+router call. The top was rebuilt to global route only.
 
 ## Targets and results
 
