@@ -126,8 +126,9 @@ um on the notch.
 -------------------
 
 The clock arrivals at SS on the extracted layouts are listed below, from the
-project's clock report on each level's final database (run record
-top_sram_clock). The top's figures stop at a slice's clock pin, and the
+project's clock report on each level's final database (run records
+slice_rebuild for the slice, top_sram_clock for the top, whose slice was
+the earlier one). The top's figures stop at a slice's clock pin, and the
 slice's figures start there.
 
 .. table:: Clock insertion delay at SS
@@ -136,8 +137,8 @@ slice's figures start there.
    Level      Clock     Sinks                       Count  Earliest to latest    Mean
                                                            (ps)                  (ps)
    =========  ========  ==========================  =====  ====================  =========
-   irc_slice  core_clk  Flip-flops                  19139  303.1 to 451.1        387.2
-   irc_slice  core_clk  SRAMs                       4      325.8 to 468.8        419.0
+   irc_slice  core_clk  Flip-flops                  19248  246.7 to 452.9        396.1
+   irc_slice  core_clk  SRAMs                       4      330.3 to 456.5        414.9
    irc_top    core_clk  Flip-flops                  8920   464.1 to 795.7        624.4
    irc_top    core_clk  SRAMs                       4      448.1 to 556.3        535.5
    irc_top    core_clk  Slice clock pins            4      251.5 to 430.9        355.0
@@ -154,7 +155,7 @@ top_sram_clock).
 
 The port budgets of section 4 are measured from the mean clock arrival at
 the level's port registers, which sign-off's clock check gives below (run
-records slice_signoff and top_sram_clock). The chip's registers that talk
+records slice_rebuild and top_sram_clock). The chip's registers that talk
 to a port should therefore be clocked at about this arrival, measured from
 the top's clock pin. The port registers' spread counts against the budget.
 
@@ -163,9 +164,9 @@ the top's clock pin. The port registers' spread counts against the budget.
    =========  ========  ======  ==============  ==============  ==========
    Level      Clock     Corner  Mean (ps)       Spread (ps)     Limit (ps)
    =========  ========  ======  ==============  ==============  ==========
-   irc_slice  core_clk  SS      359.2           43.1            47.2
-   irc_slice  core_clk  TT      266.6           38.0            47.2
-   irc_slice  core_clk  FF      215.7           38.0            47.2
+   irc_slice  core_clk  SS      367.8           43.8            47.2
+   irc_slice  core_clk  TT      274.2           36.5            47.2
+   irc_slice  core_clk  FF      222.5           31.2            47.2
    irc_top    core_clk  SS      585.3           161.4           47.2
    irc_top    core_clk  TT      439.3           134.9           47.2
    irc_top    core_clk  FF      357.8           121.7           47.2
@@ -344,7 +345,8 @@ pins are internal to the top and need nothing from the chip.
 
 The power of each level on the sustained workload run at the rated clocks,
 in func mode at TT, is listed below (sign-off's power check as recorded in
-run records slice_signoff and top_sram_clock). These figures are estimates. The SRAM power is only what
+run records slice_rebuild for the slice and top_sram_clock for the top,
+which was built with the earlier slice). These figures are estimates. The SRAM power is only what
 the typical views and the specification's 6 mW per 256 x 128 and 7 mW per
 64 x 256 macro give, and the activity comes from a run without cell delays,
 which leaves glitch power out.
@@ -355,7 +357,7 @@ which leaves glitch power out.
    Level      Total (mW)  Of which macros (mW)             Leakage      Workload
                                                            (mW)
    =========  ==========  ===============================  ===========  ===========
-   irc_slice  95.37       37.97 (four SRAMs)               0.73         seed 11
+   irc_slice  98.55       37.98 (four SRAMs)               0.75         seed 11
    irc_top    444.2       421.6 (four slices at 95.37      0.63         seed 1
                           each and the four queue SRAMs)   (own cells)
    =========  ==========  ===============================  ===========  ===========
@@ -376,7 +378,7 @@ the drop in the bumps and in the chip's own grid is not in them.
    =========  ===========  ===========  ==========  ===========================
    Level      VDD          VSS          Limit       Worst place
    =========  ===========  ===========  ==========  ===========================
-   irc_slice  0.51%        0.43%        1%          clock buffers near y 21 um
+   irc_slice  0.40%        0.40%        1%          u_buffer_a at (17.7, 31.5)
    irc_top    4.38%        4.26%        2%          over u_slice3 at (397.4,
                                                     158.3) um
    =========  ===========  ===========  ==========  ===========================
@@ -407,7 +409,8 @@ rev B stage (``make revb-slice``, ``make revb-top``) repairs slew, setup and
 hold on rev A's final database with only new and resized cells moving, and
 ``make check-eco`` holds the result to the changed-cell share, moves,
 macros, grid, hold-buffer area and SLVT share. Only its repair session has
-run so far, without a route (run record revb_trial).
+run so far, without a route: on the slice of run record slice_rebuild and
+on the top of run record revb_trial.
 
 .. table:: Rev A and rev B
 
@@ -420,7 +423,7 @@ run so far, without a route (run record revb_trial).
    Database                        the flow's layout             ECO on rev A's routed database
    Constraints                     LEVEL.MODE.sdc                LEVEL.revb.MODE.sdc
    Hand-off folders                irc_slice, irc_top            irc_slice_revb, irc_top_revb
-   Status                          built, not signed off         repair session only: 5.76% of
+   Status                          built, not signed off         repair session only: 1.6% of
                                                                  the slice's cells and 31.8% of
                                                                  the top's changed (4% allowed)
    ==============================  ============================  ================================
@@ -429,29 +432,26 @@ run so far, without a route (run record revb_trial).
 =======================
 
 Neither level is signed off. The open items are listed below with their
-figures at SS unless a corner is named (run records slice_closure,
-top_sram_clock and handoff). The top's figures read the slices through
-views written without the slices' wires, about 135 ps early on their
-outputs; the slice's views of the slice_closure build are timed on its
-SPEF. The top's check of its levels fails as long as
-the slice's own sign-off does.
+figures at SS unless a corner is named (run records slice_rebuild,
+top_sram_clock and handoff). The slice's sign-off is OPEN with 25 checks
+passing; its DRC, LVS, IR, equivalence and clock checks pass. The top's
+figures read the slices through views written without the slices' wires,
+about 135 ps early on their outputs, and predate the slice of
+slice_rebuild. The top's check of its levels fails as long as the slice's
+own sign-off does.
 
 .. table:: Open items
 
    ===========================  ==========================================================
    Item                         Figures
    ===========================  ==========================================================
-   Slice setup and hold         Setup -77.8 ps (300 endpoints) and output setup -0.4 ps.
-                                Hold SS -32.7 ps, TT -32.0 ps, FF -35.1 ps (23
-                                endpoints), all at the in_data inputs
-   Slice slew and clock slew    25 pins over 150 ps, worst 298.8 ps on the scan enable
-                                tree. Clock slew 87.6 ps at TT at one pin against 60 ps
-   Slice routing, DRC, LVS      42,807 router violations after the first pass, 32 of 36
-                                routing items failing, 12 DRC rules with 876 markers and
-                                1,797 LVS shorts
-   Slice RTL comparison         134 of 19,242 registers differ on the layout; the
-                                synthesis that keeps every flip-flop passes the check
-                                and is not yet laid out
+   Slice setup and hold         Setup -48.7 ps (358 endpoints) and output setup -18.0 ps
+                                at scan_out[1]. Hold SS -48.9 ps, TT -40.8 ps, FF -37.0
+                                ps (83 endpoints), all at the in_data inputs
+   Slice slew                   45 pins over 150 ps, worst 221.1 ps at the inputs of
+                                the sequencer's gated-clock leaf buffers
+   Slice routing                2 router violations: M4 spacing where the upper SRAM of
+                                each stacked pair abuts the lower one
    Top setup and hold           Setup -283.2 ps (245 endpoints, -12.2 ns), TT -77.1 ps,
                                 FF met, and output setup -107.8 ps at scan_out[3]. Hold
                                 -81.4 ps (477 endpoints), TT -69.1 ps (678), FF -70.4 ps
@@ -467,8 +467,8 @@ the slice's own sign-off does.
                                 routing items failing, 17 DRC rules with 1,319 markers on
                                 687 of 3,432 windows and 51 LVS shorts
    Chip-level IR drop           Not computed with the chip's bump grid
-   Rev B                        Repair session only (run record revb_trial): slice
-                                hold FF -16.5 ps and 376 pins over 100 ps, top 323 pins
-                                over 100 ps, with 5.76% and 31.8% of the cells changed
-                                against 4%; not routed
+   Rev B                        Repair session only: slice (run record slice_rebuild)
+                                hold FF -8.8 ps and 387 pins over 100 ps with 1.6% of
+                                the cells changed; top (run record revb_trial) 323 pins
+                                over 100 ps with 31.8% changed, against 4%; not routed
    ===========================  ==========================================================

@@ -101,34 +101,36 @@ router call. The top was rebuilt to global route only.
 
 The table gives each target against the measured result of both
 revisions, with the run record and commit that gave it. Rev A of the slice
-is this build (runs/slice_closure.rst, built at commit ad15670 and routed
-with the router's first pass from a checkpoint); rev A of the top is that of
-runs/top_sram_clock.rst (commit 50c5394). Rev B has run its repair session
-only (runs/revb_trial.rst, commit 59a6eda): its figures are estimates on
-rev A's SPEF and placement parasitics, before any route. Figures before
-routing rest on placement or global-route parasitics and are estimates, as
-are all that rest on the fakerams' typical-only views.
+is this build (runs/slice_rebuild.rst, built at commit 0e1e20e, signed off
+with signoff 1.6d at commit 0312f10); rev A of the top is that of
+runs/top_sram_clock.rst (commit 50c5394), whose slice views predate both
+slice rebuilds. Rev B has run its repair session only (the slice on this
+rev A, runs/slice_rebuild.rst; the top on its old rev A, runs/revb_trial.rst,
+commit 59a6eda): its figures are estimates on rev A's SPEF and placement
+parasitics, before any route. Figures before routing rest on placement or
+global-route parasitics and are estimates, as are all that rest on the
+fakerams' typical-only views.
 
 | Target | Required | irc_slice rev A | irc_top rev A | Rev B (slice / top) | Run, commit |
 |---|---|---|---|---|---|
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | same RTL, not run | `signoff run --only bench` in CI |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | | runs/slot_level.rst |
-| Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 127,544 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
-| Setup WNS at SS, sign-off | 0 | -77.8 ps, 300 endpoints, TNS -5.18 ns (in_data inputs); output setup -0.4 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -2.0 ps / -109.7 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
-| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -32.7 (14 endpoints), TT -32.0 (14), FF -35.1 ps (23), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | FF -16.5 ps / +5.0 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
-| Clock slew at TT at register pins | at most 60 ps | 87.6 ps at lane 0's rst_reg, 1 of 19,139 pins (was 145.4) | 145.8 ps | | sign-off `clocks` |
-| Port-register skew | at most 47.2 ps | 36.6 ps | 161.4 ps | | sign-off `clocks` |
-| Clock insertion / spread at the flops, SS | | 288.2 to 422.4 ps / 90.5 ps | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
-| Slew | 150 ps (rev B: 100 ps on data nets) | 25 pins over at SS (was 295), worst 298.8 ps at the lane clock gates' SE pins | 2,724 pins over, worst 1.132 ns | 376 / 323 pins over 100 ps (estimates) | sign-off `electrical`; runs/revb_trial.rst |
-| Global-route overflow / router violations | 0 / 0 | 0 / 42,807 after the first pass | 500 / 304 after seven passes | not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
-| DRC (kit deck) / LVS | clean | 12 rules, 876 markers / 1,797 shorts | 17 rules, 1,319 markers on 687 of 3,432 windows / 51 shorts | not routed | sign-off `drc`, `lvs` |
-| Static IR drop per rail | 1% slice, 2% top | 0.43% (3.0 mV) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
-| SLVT share | at most 35% | 9.1% | 14.2% | 9.34% / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
-| Cells changed by the ECO / largest move | at most 4% / 5 um | | | 5.76%, 4.1 um / 31.8%, not measured | `scripts/eco_check.py` (runs/revb_trial.rst) |
-| Hold-buffer area | at most 10% of the standard-cell area | 2.11% (6,094 hold buffers, 449.6 of 21,307 um2) | 1.12% (runs/revb_trial.rst) | 2.74% / not measured | runs/revb_trial.rst |
+| Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 137,960 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
+| Setup WNS at SS, sign-off | 0 | -48.7 ps, 358 endpoints, TNS -3.13 ns (in_data inputs); output setup -18.0 ps at scan_out[1]; TT +23.2, FF +45.2 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -17.8 ps / -109.7 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
+| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -48.9 (34 endpoints), TT -40.8 (47), FF -37.0 ps (83), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | FF -8.8 ps / +5.0 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
+| Clock slew at TT at register pins | at most 60 ps | 42.2 ps (pass) | 145.8 ps | | sign-off `clocks` |
+| Port-register skew | at most 47.2 ps | 43.8 ps at SS, 36.5 TT, 31.2 FF (pass) | 161.4 ps | | sign-off `clocks` |
+| Clock insertion / spread at the flops, SS | | 246.7 to 452.9 ps, mean 396.1 ps, early to late | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
+| Slew | 150 ps (rev B: 100 ps on data nets) | 45 pins over at SS, worst 221.1 ps at the sequencer's gated-clock leaf buffers' inputs | 2,724 pins over, worst 1.132 ns | 387 / 323 pins over 100 ps (estimates) | sign-off `electrical`; runs/revb_trial.rst |
+| Global-route overflow / router violations | 0 / 0 | 0 / 2 after 64 passes (M4 spacing at the SRAM stacks) | 500 / 304 after seven passes | not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
+| DRC (kit deck) / LVS | clean | 0 markers on 94 of 468 windows (pass) / pass | 17 rules, 1,319 markers on 687 of 3,432 windows / 51 shorts | not routed | sign-off `drc`, `lvs` |
+| Static IR drop per rail | 1% slice, 2% top | 0.405% VDD, 0.402% VSS (pass) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
+| SLVT share | at most 35% | 6.95% | 14.2% | not measured / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
+| Cells changed by the ECO / largest move | at most 4% / 5 um | | | 2,708 cells, 1.6% (repair session on this rev A; 5.76% on the previous) / 31.8% | `scripts/eco_check.py` (runs/revb_trial.rst) |
+| Hold-buffer area | at most 10% of the standard-cell area | 2.09% (6,434 hold buffers, 480.6 of 22,951.6 um2) | 1.12% (runs/revb_trial.rst) | not measured / not measured | runs/revb_trial.rst |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | same RTL | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | same RTL | `signoff run --only mutants`; survivors in runs/mutants.rst |
-| Scan chains | every flop on a chain | 2 chains, 9,569 and 9,570 flops, pass | 10 chains, pass | | `scripts/scan_shift.sh` |
+| Scan chains | every flop on a chain | 2 chains of 9,624 flops (floorplan check; scan shift not rerun on this netlist) | 10 chains, pass | | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | | `scripts/reset_x.sh` |
 | Die area | at most 45,520 / 339,060 um2 | 45,517 um2 (256.986 x 177.120 um) | 339,054 um2 bounding box | same outline | sign-off goals |
 | Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -451.9 ps; hold SS -81.4, TT -69.1, FF -70.4 ps; shift hold FF -55.7 ps (top_sram_clock build) | | `scripts/flat_timing.tcl` |
