@@ -268,6 +268,9 @@ aside), 6,434 hold buffers with 480.6 um2 (2.09% of the standard-cell
 area) and 11,512 SLVT cells (6.95%). ``scripts/clock_report.tcl`` reads
 246.7 to 452.9 ps at the flops (mean 396.1 ps, spread 165.2 ps) at SS on
 the extracted database, against 288.2 to 422.4 ps before.
+``scripts/scan_shift.sh irc_slice build/irc_slice/6_final.v`` passes on
+the final netlist: two chains of 9,624 flops from ``scan_in`` to
+``scan_out``, 9,625 bits compared on each, no error (185 s).
 
 The timing misses are the one class read above: the ``in_data`` inputs,
 whose registers now sit at the mean and need more hold delay at FF than

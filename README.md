@@ -130,7 +130,7 @@ fakerams' typical-only views.
 | Hold-buffer area | at most 10% of the standard-cell area | 2.09% (6,434 hold buffers, 480.6 of 22,951.6 um2) | 1.12% (runs/revb_trial.rst) | not measured / not measured | runs/revb_trial.rst |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | same RTL | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | same RTL | `signoff run --only mutants`; survivors in runs/mutants.rst |
-| Scan chains | every flop on a chain | 2 chains of 9,624 flops (floorplan check; scan shift not rerun on this netlist) | 10 chains, pass | | `scripts/scan_shift.sh` |
+| Scan chains | every flop on a chain | 2 chains of 9,624 flops, scan shift pass on the final netlist (runs/slice_rebuild.rst) | 10 chains, pass | | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | | `scripts/reset_x.sh` |
 | Die area | at most 45,520 / 339,060 um2 | 45,517 um2 (256.986 x 177.120 um) | 339,054 um2 bounding box | same outline | sign-off goals |
 | Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -451.9 ps; hold SS -81.4, TT -69.1, FF -70.4 ps; shift hold FF -55.7 ps (top_sram_clock build) | | `scripts/flat_timing.tcl` |
