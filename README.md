@@ -173,7 +173,7 @@ check with its failure cases, and `signoff run --early` on both levels.
 |---|---|
 | `make ci` | The CI set above, about 17 minutes (runs/ci_time.rst) |
 | `make place-slice`, `make place-top` | Synthesis, floorplan and placement of a level (`THREADS=4` by default) |
-| `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route, fill and extraction, GDS of the slice; `-top` targets alike. The slice's detailed route writes a checkpoint after each call of the router and resumes from it in a later session (`DRT_FIRST`, `DRT_PASSES`, `DRT_CALLS`; `DRT_CALLS=0` takes the checkpoint as it stands) |
+| `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route, fill and extraction, GDS of the slice; `-top` targets alike. The slice's detailed route runs the router's whole schedule (up to 64 passes) in one call, writes a checkpoint after it and resumes from it in a later session (`DRT_FIRST`, `DRT_PASSES`, `DRT_CALLS`; `DRT_CALLS=0` takes the checkpoint as it stands); it needs about 48 GB at twelve threads (runs/slice_rebuild.rst) |
 | `make abstract-slice` | LEF abstract and Liberty of the routed slice, one corner a session (three sessions side by side), timed on its SPEF |
 | `make revb-slice`, `make revb-top` | Rev B: the hold and transition ECO on rev A's final database of each level, and the slice's rev B views (runs/revb_trial.rst) |
 | `make check-eco`, `make check-eco-fails` | Rev B against rev A: changed-cell share, largest move, macros, supply grid, hold-buffer area and SLVT share; the failure cases in tests/cases must fail |
@@ -181,6 +181,7 @@ check with its failure cases, and `signoff run --early` on both levels.
 | `make pin-order`, `make check-pin-order` | The slice's pin order from its abstract into flow/irc_slice/pin_order.txt; the check compares it and must fail on tests/cases/pin_order_stale.txt |
 | `make check-load` | The top's power and IR load against the sum of the levels' power (design review S3), with its failure case |
 | `make signoff` | Both revisions of every level to GDS, `signoff run` on the four configurations, and the project's checks (`scripts/signoff.sh`); takes hours |
+| `scripts/drc_by_cell.py DEF ROUTE_DRC_RPT [LAYER] [TYPE]` | The router's markers by the standard cell they lie on, and how many lie between pins of one cell |
 | `scripts/scan_shift.sh LEVEL NETLIST...` | Scan shift through every chain of a netlist; `tests/scan/run_scan.sh` adds its failure cases |
 | `scripts/slot_run.sh`, `scripts/reset_x.sh` | Whole slots against the 530,000-cycle bound; four-state reset run |
 | `LEVEL=irc_slice openroad -exit scripts/clock_report.tcl` | Insertion delay and spread of each clock at its flops, SRAMs and blocks on a level's final database; `tests/cases/clock_report_no_tree.sh` is its failure case |
