@@ -346,6 +346,25 @@ memory (it had the highest OOM score of the running sessions, 500, so that
 the sign-off run would survive): the router took 40 GB, as on rev A, and
 swap reached 18 GB.
 
+Run again after the sign-off at twelve threads, beside CI only
+(``make THREADS=12 build/irc_slice_revb/6_final.odb``), the ECO's router
+call reworked the whole block: 12,779 violations after its first pass and
+901 after its second, at up to 46.8 GB. In its third pass the router
+reported a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[1\].u_lane.vreg\[0\]\[66\]_reg/SE does not have access point
+   [WARNING FLW-0083] detailed route stopped on a pin without access; routing again around the new cells
+
+The stage then took the wires off the changed cells' neighbours and
+started a second call, whose count starts again at pass 0. That call was
+stopped at once, 46 minutes after the session began, to land the session;
+no rev B database was written, and the ECO check has not run on a routed
+rev B. The rev B stage's router calls need the same change as rev A's:
+one call with the whole schedule, and a retry for DRT-1231 that does not
+start the schedule over.
+
 8. Next build
 =============
 

@@ -85,8 +85,10 @@ Open, with their rows in [signoff/pending](signoff/pending):
   outline that 54% of the netlist at RTL freeze fixed (specification 9.1).
 - Rev B: its ECO, constraints, sign-off configurations and ECO check exist.
   On this rev A the repair session changes 2,708 of the slice's cells
-  (1.6%, against 5.76% on the last rev A); its route and sign-off have not
-  run on it (runs/slice_rebuild.rst, runs/revb_trial.rst).
+  (1.6%, against 5.76% on the last rev A); its route reached 901
+  violations after two passes and stopped on a pin without access
+  (DRT-1231), so no rev B database and no rev B sign-off exist yet
+  (runs/slice_rebuild.rst, runs/revb_trial.rst).
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
