@@ -286,7 +286,7 @@ The top was rebuilt to global route on this slice's views (``make
 THREADS=4 build/irc_top/5_global_route.odb``, the top's synthesis now
 keeping every flip-flop as the slice's does), beside the slice's sign-off
 run. A scratch build of the same top flow on the views of
-runs/slice_closure.rst ran earlier in the session. Neither was routed in
+runs/slice_closure.rst ran while this slice was placed. Neither was routed in
 detail.
 
 .. table:: Top stage figures (SS, func)
@@ -315,7 +315,7 @@ slice's port registers now sit at the registers' mean latency (about 410
 ps at SS) rather than up to 42 ps before it, against hub registers that
 the top's tree clocks at 464 to 796 ps, but this was not checked on the
 paths. The top's clock structure (runs/top_channel_hold.rst) stays the open cause;
-the top was not routed, extracted or signed off in this session.
+the top was not routed, extracted or signed off with these views.
 
 7. Rev B repair on this rev A
 =============================
@@ -359,7 +359,7 @@ reported a pin without an access point:
 
 The stage then took the wires off the changed cells' neighbours and
 started a second call, whose count starts again at pass 0. That call was
-stopped at once, 46 minutes after the session began, to land the session;
+stopped at once, 46 minutes after the route began, for lack of time;
 no rev B database was written, and the ECO check has not run on a routed
 rev B. The rev B stage's router calls need the same change as rev A's:
 one call with the whole schedule, and a retry for DRT-1231 that does not
