@@ -41,6 +41,7 @@ clock_tree_synthesis \
 attach_macro_clocks $sram_clocks $macro_clock_buffer
 repair_clock_nets
 rehang_stray_registers
+split_wide_clock_nets 6 120
 log_step clock_tree_synthesis
 
 # Sink slew of 50 ps at SS keeps the register pins within 60 ps at TT
@@ -56,11 +57,12 @@ estimate_parasitics -placement
 foreach clock $balanced_clocks {
     balance_macro_clocks $clock BUFx4f_ASAP7_75t_L 25
 }
-# The port registers hang on leaves of the ungated tree, which came in up to
-# 42 ps before the gated lanes that set the mean: their leaves get delay
-# buffers up to the mean, so that input setup and fast-corner hold both
-# start from it
-balance_port_registers core_clk {core_clk scan_en} BUFx4f_ASAP7_75t_L 12
+# Input registers are left early, down to 28 ps before the mean at SS, and
+# output registers are brought to the mean, so that input hold needs less
+# delay at FF (runs/slice_rebuild.rst)
+set port_skip {core_clk scan_en}
+balance_port_registers core_clk $port_skip INPUT  -28 BUFx4f_ASAP7_75t_L 12
+balance_port_registers core_clk $port_skip OUTPUT 0   BUFx4f_ASAP7_75t_L 12
 detailed_placement
 log_step balance_macro_clocks
 

@@ -50,44 +50,10 @@ if {[info exists ::env(DRT_FIRST)]}  { set first_passes $::env(DRT_FIRST) }
 if {[info exists ::env(DRT_PASSES)]} { set passes_per_call $::env(DRT_PASSES) }
 if {[info exists ::env(DRT_CALLS)]}  { set max_calls $::env(DRT_CALLS) }
 
-# A call on a partly routed database stopped three minutes in on pins
-# without an access point (DRT-1231, seven register D pins), on nets that
-# the call had not touched (runs/slice_closure.rst). The wires of those
-# pins' nets are taken off and the call runs again.
-proc route_call {passes report} {
-    for {set attempt 0} {$attempt < 4} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$passes - 1}]} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-        if {![llength $pins]} {
-            error $message
-        }
-        set block [ord::get_db_block]
-        set cleared 0
-        foreach {match pin} $pins {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} {
-                utl::error FLW 102 "no instance for $pin"
-            }
-            set net [[$inst findITerm [file tail $pin]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr cleared
-            }
-        }
-        utl::warn FLW 103 "DRT-1231 on [expr {[llength $pins] / 2}] pins: wires of $cleared nets taken off, call run again"
-    }
-    utl::error FLW 104 "detailed route still stops on pins without an access point after $attempt attempts"
-}
-
 set violations -1
 for {set call 1} {$call <= $max_calls} {incr call} {
     set passes [expr {$call == 1 && !$resumed ? $first_passes : $passes_per_call}]
-    route_call $passes $report_dir/route_drc.rpt
+    route_with_access_retry $passes $report_dir/route_drc.rpt
     set violations [detailed_route_num_drvs]
 
     write_db $checkpoint.part

@@ -114,9 +114,15 @@ set west $core_margin
 # place_macro puts the pins on the M4 tracks and may round up by one track
 set base [expr {$core_margin + $macro_base - 0.048}]
 
-place_macro -macro_name [$factor_bank getName]     -location [list $east $base]                               -orientation R0
+# Abutted, the upper macro's lowest pin lay within M4 spacing of the lower
+# macro's obstruction, and the router left a spacing violation at each
+# stack. The lower macros sit six M4 tracks lower instead.
+set stack_gap 0.288
+set lower     [expr {$base - $stack_gap}]
+
+place_macro -macro_name [$factor_bank getName]     -location [list $east $lower]                              -orientation R0
 place_macro -macro_name [$covariance_bank getName] -location [list $east [expr {$base + $bank_height}]]       -orientation R0
-place_macro -macro_name [$buffer_a getName]        -location [list $west $base]                               -orientation MY
+place_macro -macro_name [$buffer_a getName]        -location [list $west $lower]                              -orientation MY
 place_macro -macro_name [$buffer_b getName]        -location [list $west [expr {$base + $buffer_height}]]     -orientation MY
 
 # ============================================================================

@@ -7,6 +7,7 @@ source [file dirname [info script]]/../lib/revb.tcl
 set design     irc_slice
 set start_dir  build/irc_slice
 set build_dir  build/irc_slice_revb
+if {[info exists ::env(REVB_BUILD)]} { set build_dir $::env(REVB_BUILD) }
 set report_dir $build_dir/reports
 set macros     {fakeram_256x128 fakeram7_64x256}
 set corners    {SS FF}
@@ -86,17 +87,13 @@ switch -- $phase {
         # Detailed route
         # ====================================================================
 
-        # A pin that loses its access point stops the router (DRT-1231) on
-        # nets that the ECO did not touch; their wires go and the router
-        # runs once more
-        if {[catch {detailed_route -output_drc $report_dir/revb_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
-            if {![string match *DRT-1231* $message]} {
-                error $message
-            }
-            utl::warn FLW 83 "detailed route stopped on a pin without access; routing again around the new cells"
-            destroy_net_wires [neighbours [read_cells $build_dir/revb_changed.txt] 2.0]
-            detailed_route -output_drc $report_dir/revb_drc.rpt -verbose 1 -droute_end_iter 6
-        }
+        # One call runs the router's whole schedule, since each call counts
+        # its passes from 0 again; six passes had left 901 violations after
+        # the second. A pin that loses its access point (DRT-1231, a scan
+        # enable pin in the third pass) has its instance's wires taken off
+        # and the call runs again.
+        route_with_access_retry 64 $report_dir/revb_drc.rpt
+        utl::info FLW 87 "[detailed_route_num_drvs] router violations"
         check_antennas -report_file $report_dir/revb_antenna.rpt
         log_step detailed_route
 

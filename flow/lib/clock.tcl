@@ -183,6 +183,96 @@ proc rehang_stray_registers {{max_distance 30.0} {buffer_master BUFx8_ASAP7_75t_
     utl::info FLW 84 "$moved registers moved from upper tree nets to their nearest leaf net, $own given a leaf buffer of their own"
 }
 
+# The tree builder left the sequencer's gated branch with two BUFx24 nets
+# of 14 and 15 leaf buffers over 150 to 170 um, and the routed leaf inputs
+# reached 221 ps at SS, beyond any size of their driver. A tree net with
+# more than max_loads loads over more than max_span um (half perimeter) is
+# split by halves along its longer side into groups of at most max_loads,
+# each driven by a copy of its driver at the group's centre, on the
+# driver's own input net, so that the branch keeps its depth.
+proc split_wide_clock_nets {max_loads max_span} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![string match clkbuf* [$driver getName]]} continue
+        if {[llength $loads] <= $max_loads} continue
+        set box [$net getTermBBox]
+        if {([$box dx] + [$box dy]) <= $max_span * $dbu} continue
+        lappend wide [list $net $driver $loads]
+    }
+
+    set copies 0
+    foreach entry $wide {
+        lassign $entry net driver loads
+        set groups [split_by_halves $loads $max_loads]
+        set input [[$driver findITerm A] getNet]
+        set index 0
+        foreach group $groups {
+            lassign [group_centre $group] x y
+            if {$index == 0} {
+                set buffer $driver
+            } else {
+                set name [$driver getName]_split$index
+                set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+                set group_net [odb::dbNet_create $block ${name}_net]
+                $group_net setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $group_net
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $group_net
+                }
+                incr copies
+            }
+            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+    }
+    utl::info FLW 111 "[llength $wide] wide tree nets split, $copies driver copies added"
+    return $copies
+}
+
+# Pins split in halves along the longer side of their box until each part
+# holds at most max pins
+proc split_by_halves {iterms max} {
+    if {[llength $iterms] <= $max} {
+        return [list $iterms]
+    }
+    set points {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set low  [lmap point [lrange $sorted 0 [expr {$half - 1}]] { lindex $point 2 }]
+    set high [lmap point [lrange $sorted $half end] { lindex $point 2 }]
+    return [concat [split_by_halves $low $max] [split_by_halves $high $max]]
+}
+
+proc group_centre {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    set n [llength $iterms]
+    return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
 # Tree buffers whose sinks see more than the target slew are sized up one
 # step, a round at a time: the upper levels of the slice's tree drove their
 # leaf buffers at up to 256 ps
@@ -258,6 +348,27 @@ proc balance_macro_clocks {clock buffer_master tolerance {max_stages 12}} {
         dict set chains $pin_name [list $buffer $buffer 0]
     }
 
+    # A macro whose leaf lies far off came in up to 80 ps after the mean:
+    # its buffer hangs one tree level higher. Two levels up, its wire on a
+    # BUFx8 trunk made half of the ungated tree 20 ps later.
+    dict for {pin_name chain} $chains {
+        set buffer [lindex $chain 0]
+        for {set level 0} {$level < 1} {incr level} {
+            if {[get_property [get_pins $pin_name] arrival_max_rise] <= $target + $tolerance} break
+            set upper [[$buffer findITerm A] getNet]
+            set parent ""
+            foreach iterm [$upper getITerms] {
+                if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+            }
+            if {$parent eq "" || ![regexp {^(clkbuf|delaybuf)} [$parent getName]]} break
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+            estimate_parasitics -placement
+            utl::info FLW 113 [format "%s: buffer moved above %s, %.1f ps" $pin_name [$parent getName] \
+                [get_property [get_pins $pin_name] arrival_max_rise]]
+        }
+    }
+
     for {set round 0} {$round < $max_stages} {incr round} {
         set added 0
         dict for {pin_name chain} $chains {
@@ -294,7 +405,7 @@ proc balance_macro_clocks {clock buffer_master tolerance {max_stages 12}} {
 # Flops next to the ports: those whose D pin an input port reaches through
 # buffers and inverters only, and those whose output reaches an output port
 # so. Clock, enable and reset ports are left out by name.
-proc port_register_clock_pins {skip_ports {max_depth 6}} {
+proc port_register_clock_pins {skip_ports {directions {INPUT OUTPUT}} {max_depth 6}} {
     set block [ord::get_db_block]
     set found {}
     foreach bterm [$block getBTerms] {
@@ -306,7 +417,9 @@ proc port_register_clock_pins {skip_ports {max_depth 6}} {
         if {$skip} continue
         set net [$bterm getNet]
         if {$net eq "NULL"} continue
-        set input [expr {[$bterm getIoType] eq "INPUT"}]
+        set direction [$bterm getIoType]
+        if {$direction ni $directions} continue
+        set input [expr {$direction eq "INPUT"}]
         set frontier [list $net]
         for {set depth 0} {$depth < $max_depth && [llength $frontier]} {incr depth} {
             set next {}
@@ -333,21 +446,12 @@ proc port_register_clock_pins {skip_ports {max_depth 6}} {
     return [dict keys $found]
 }
 
-# The port budgets count from the registers' mean clock arrival, so a port
-# register clocked early loses setup on its input path and one clocked late
-# needs hold delay on it at the fast corner. The slice's input registers
-# sat on leaves of the ungated tree from 42 ps early to on time at SS while
-# the gated lanes set the mean (runs/slice_closure.rst). Each leaf buffer
-# whose port registers arrive, on average, more than tolerance before the
-# mean gets delay buffers ahead of it, one a round.
-proc balance_port_registers {clock skip_ports buffer_master tolerance {max_stages 4}} {
+# Port registers of one direction by the tree buffer that drives them:
+# leaf buffer name -> clock pins
+proc port_register_leaves {clock skip_ports directions} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $buffer_master]
-    set target [mean_register_latency $clock]
-
-    # Leaf buffer instance name -> port register clock pins on its net
     set leaves {}
-    foreach pin_name [port_register_clock_pins $skip_ports] {
+    foreach pin_name [port_register_clock_pins $skip_ports $directions] {
         set iterm [[$block findInst [file dirname $pin_name]] findITerm CLK]
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
@@ -359,20 +463,41 @@ proc balance_port_registers {clock skip_ports buffer_master tolerance {max_stage
         if {[clock_source_of_net $net] ne $clock} continue
         dict lappend leaves [$driver getName] $pin_name
     }
+    return $leaves
+}
+
+proc mean_pin_arrival {pins} {
+    set sum 0.0
+    foreach pin_name $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin_name] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The port budgets count from the registers' mean clock arrival, with a 5%
+# derate on the reference and on the register's clock and no common path
+# between them. At the mean, an input path needed about 41 ps of hold delay
+# at FF, and each ps of it cost 3.4 ps of setup at SS, while a register
+# clocked x ps earlier at FF gives up only about 1.7 x ps at SS
+# (runs/slice_rebuild.rst). Each leaf buffer whose port registers arrive,
+# on average, more than tolerance before the target (the mean plus offset,
+# negative for inputs) gets delay buffers ahead of it, one a round, and
+# later leaves are left as the tree built them.
+proc balance_port_registers {clock skip_ports directions offset buffer_master tolerance {max_stages 4}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set mean [mean_register_latency $clock]
+    set target [expr {$mean + $offset}]
+    set leaves [port_register_leaves $clock $skip_ports $directions]
 
     set added 0
     set heads {}
     for {set round 0} {$round < $max_stages} {incr round} {
         set this_round 0
         dict for {leaf pins} $leaves {
-            set sum 0.0
-            foreach pin_name $pins {
-                set sum [expr {$sum + [get_property [get_pins $pin_name] arrival_max_rise]}]
-            }
-            set mean [expr {$sum / [llength $pins]}]
-            if {$mean >= $target - $tolerance} continue
+            if {[mean_pin_arrival $pins] >= $target - $tolerance} continue
             set head [expr {[dict exists $heads $leaf] ? [dict get $heads $leaf] : [$block findInst $leaf]}]
-            set name ${leaf}_port_delay$round
+            set name ${leaf}_[string tolower [join $directions _]]_delay$round
             set delay [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block ${name}_net]
             $net setSigType CLOCK
@@ -393,17 +518,23 @@ proc balance_port_registers {clock skip_ports buffer_master tolerance {max_stage
 
     set early 0.0
     set late 0.0
+    set first 1
     set count 0
     dict for {leaf pins} $leaves {
         foreach pin_name $pins {
-            set offset [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $target}]
-            set early [expr {min($early, $offset)}]
-            set late [expr {max($late, $offset)}]
+            set arrival [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $mean}]
+            if {$first} {
+                set early $arrival
+                set late $arrival
+                set first 0
+            }
+            set early [expr {min($early, $arrival)}]
+            set late [expr {max($late, $arrival)}]
             incr count
         }
     }
-    utl::info FLW 110 [format "%d port registers on %d leaves, %d delay buffers: %.1f to %+.1f ps about a register mean of %.1f ps" \
-        $count [dict size $leaves] $added $early $late $target]
+    utl::info FLW 110 [format "%s: %d port registers on %d leaves, %d delay buffers: %+.1f to %+.1f ps about a register mean of %.1f ps, target %+.1f" \
+        [join $directions /] $count [dict size $leaves] $added $early $late $mean $offset]
     return $added
 }
 

@@ -261,6 +261,48 @@ proc check_macros {} {
 }
 
 # ============================================================================
+# Detailed route
+# ============================================================================
+
+# A call on a partly routed database stopped three minutes in on pins
+# without an access point (DRT-1231, seven register D pins), on nets that
+# the call had not touched (runs/slice_closure.rst), and rev B's route did
+# so in its third pass on a scan enable pin. The wires of every signal net
+# on those pins' instances are taken off and the call runs again.
+proc route_with_access_retry {passes report} {
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$passes - 1}]} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} {
+            error $message
+        }
+        set block [ord::get_db_block]
+        set cleared 0
+        foreach {match pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 102 "no instance for $pin"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr cleared
+                }
+            }
+        }
+        utl::warn FLW 103 "DRT-1231 on [expr {[llength $pins] / 2}] pins: wires of $cleared nets taken off, call run again"
+    }
+    utl::error FLW 104 "detailed route still stops on pins without an access point after $attempt attempts"
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
