@@ -127,8 +127,8 @@ um on the notch.
 
 The clock arrivals at SS on the extracted layouts are listed below, from the
 project's clock report on each level's final database (run records
-slice_rebuild for the slice, top_sram_clock for the top, whose slice was
-the earlier one). The top's figures stop at a slice's clock pin, and the
+slice_trim for the slice, top_sram_clock for the top, whose slice was
+an earlier one). The top's figures stop at a slice's clock pin, and the
 slice's figures start there.
 
 .. table:: Clock insertion delay at SS
@@ -137,8 +137,8 @@ slice's figures start there.
    Level      Clock     Sinks                       Count  Earliest to latest    Mean
                                                            (ps)                  (ps)
    =========  ========  ==========================  =====  ====================  =========
-   irc_slice  core_clk  Flip-flops                  19248  246.7 to 452.9        396.1
-   irc_slice  core_clk  SRAMs                       4      330.3 to 456.5        414.9
+   irc_slice  core_clk  Flip-flops                  19248  301.8 to 438.9        394.6
+   irc_slice  core_clk  SRAMs                       4      324.1 to 481.1        424.4
    irc_top    core_clk  Flip-flops                  8920   464.1 to 795.7        624.4
    irc_top    core_clk  SRAMs                       4      448.1 to 556.3        535.5
    irc_top    core_clk  Slice clock pins            4      251.5 to 430.9        355.0
@@ -155,7 +155,7 @@ top_sram_clock).
 
 The port budgets of section 4 are measured from the mean clock arrival at
 the level's port registers, which sign-off's clock check gives below (run
-records slice_rebuild and top_sram_clock). The chip's registers that talk
+records slice_trim and top_sram_clock). The chip's registers that talk
 to a port should therefore be clocked at about this arrival, measured from
 the top's clock pin. The port registers' spread counts against the budget.
 
@@ -164,9 +164,9 @@ the top's clock pin. The port registers' spread counts against the budget.
    =========  ========  ======  ==============  ==============  ==========
    Level      Clock     Corner  Mean (ps)       Spread (ps)     Limit (ps)
    =========  ========  ======  ==============  ==============  ==========
-   irc_slice  core_clk  SS      367.8           43.8            47.2
-   irc_slice  core_clk  TT      274.2           36.5            47.2
-   irc_slice  core_clk  FF      222.5           31.2            47.2
+   irc_slice  core_clk  SS      366.3           32.8            47.2
+   irc_slice  core_clk  TT      272.8           30.2            47.2
+   irc_slice  core_clk  FF      221.1           30.4            47.2
    irc_top    core_clk  SS      585.3           161.4           47.2
    irc_top    core_clk  TT      439.3           134.9           47.2
    irc_top    core_clk  FF      357.8           121.7           47.2
@@ -345,7 +345,7 @@ pins are internal to the top and need nothing from the chip.
 
 The power of each level on the sustained workload run at the rated clocks,
 in func mode at TT, is listed below (sign-off's power check as recorded in
-run records slice_rebuild for the slice and top_sram_clock for the top,
+run records slice_trim for the slice and top_sram_clock for the top,
 which was built with the earlier slice). These figures are estimates. The SRAM power is only what
 the typical views and the specification's 6 mW per 256 x 128 and 7 mW per
 64 x 256 macro give, and the activity comes from a run without cell delays,
@@ -357,7 +357,7 @@ which leaves glitch power out.
    Level      Total (mW)  Of which macros (mW)             Leakage      Workload
                                                            (mW)
    =========  ==========  ===============================  ===========  ===========
-   irc_slice  98.55       37.98 (four SRAMs)               0.75         seed 11
+   irc_slice  98.16       37.98 (four SRAMs)               0.74         seed 11
    irc_top    444.2       421.6 (four slices at 95.37      0.63         seed 1
                           each and the four queue SRAMs)   (own cells)
    =========  ==========  ===============================  ===========  ===========
@@ -432,26 +432,25 @@ on the top of run record revb_trial.
 =======================
 
 Neither level is signed off. The open items are listed below with their
-figures at SS unless a corner is named (run records slice_rebuild,
-top_sram_clock and handoff). The slice's sign-off is OPEN with 25 checks
-passing; its DRC, LVS, IR, equivalence and clock checks pass. The top's
-figures read the slices through views written without the slices' wires,
-about 135 ps early on their outputs, and predate the slice of
-slice_rebuild. The top's check of its levels fails as long as the slice's
-own sign-off does.
+figures at SS unless a corner is named (run records slice_trim,
+top_sram_clock and handoff). The slice's sign-off is open on slack and
+electrical with 26 checks passing; its routing, DRC, LVS, IR, equivalence
+and clock checks pass. The top's figures read the slices through views
+written without the slices' wires, about 135 ps early on their outputs,
+and predate the slices of slice_rebuild and slice_trim. The top's check
+of its levels fails as long as the slice's own sign-off does.
 
 .. table:: Open items
 
    ===========================  ==========================================================
    Item                         Figures
    ===========================  ==========================================================
-   Slice setup and hold         Setup -48.7 ps (358 endpoints) and output setup -18.0 ps
-                                at scan_out[1]. Hold SS -48.9 ps, TT -40.8 ps, FF -37.0
-                                ps (83 endpoints), all at the in_data inputs
-   Slice slew                   45 pins over 150 ps, worst 221.1 ps at the inputs of
-                                the sequencer's gated-clock leaf buffers
-   Slice routing                2 router violations: M4 spacing where the upper SRAM of
-                                each stacked pair abuts the lower one
+   Slice setup and hold         Setup -34.0 ps (85 endpoints, lane paths) and output
+                                setup -17.3 ps at 18 out_data outputs. Hold SS -49.2 ps,
+                                TT -46.8 ps, FF -48.7 ps (118 endpoints), all at the
+                                in_data inputs
+   Slice slew                   One pin over 150 ps: 152.8 ps at the input of an SRAM's
+                                clock buffer
    Top setup and hold           Setup -283.2 ps (245 endpoints, -12.2 ns), TT -77.1 ps,
                                 FF met, and output setup -107.8 ps at scan_out[3]. Hold
                                 -81.4 ps (477 endpoints), TT -69.1 ps (678), FF -70.4 ps

@@ -354,7 +354,10 @@ The top's own flip-flops form one chain on ``core_clk`` and one on
 ``reg_clk``. No chain crosses from one clock to another, so no lockup latch is
 needed. The first stages of the synchronizers stay plain flip-flops outside
 every chain. ASAP7's scan flip-flop has only an inverted output, so every
-stage of a chain inverts. The allocation of the scan ports is given in
+stage of a chain inverts. In the slice, the flip-flop of each chain that
+lies nearest its ``scan_out`` pin is moved to the end of the chain before
+global routing, so that the chain's last stage reaches the pin within the
+output budget. The allocation of the scan ports is given in
 ``doc/interface.rst``.
 
 9 Floorplan
@@ -367,7 +370,10 @@ The slice is a rectangle sized for 54% starting utilization, which is the
 synthesized standard-cell area with scan flip-flops over the core area less
 the macros and their halos. The two 84 um banks stack in the east column
 with their pins facing west (R0), and the two channel buffers stand in the
-west column with their pins facing east (MY). The lanes, the solver and the
+west column with their pins facing east (MY). The lower macro of each
+column sits six M4 tracks (0.288 um) below the upper one, because the upper
+macro's lowest pin would otherwise lie within M4 spacing of the lower
+macro's obstruction. The lanes, the solver and the
 factor unit fill the channel between the columns. All data pins lie on the
 south edge on M5, next to the port registers. Signals use M1 to M6, and the
 supply pins are the M6 straps of a grid with M1 and M2 rails and M5 and M6

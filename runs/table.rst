@@ -115,4 +115,11 @@ detailed routing.
                                       views; global route                              (capped)
    slice_rebuild           irc_top    top on the old slice        -206.6     -6,718    8,483 buf.   328         n/a          n/a
                                       views; global route
+   slice_trim              irc_slice  SRAM gap, split gated       -84.0      -5,001    repaired     n/a         n/a          22,022
+                                      nets; clock tree                                 at SS, FF
+   slice_trim              irc_slice  chain ends moved; global    -38.4      -3,878    5,050 +      0           n/a          22,022
+                                      route, repaired                                  1,068 buf.
+   slice_trim              irc_slice  detailed route, 5 passes    -34.0      -1,088    n/a          0           0 router     22,022
+                                      in one call; extracted
+   slice_trim              irc_slice  input-path trim; sign-off   -34.0      -665      -49.2        0           0 markers    22,022
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

@@ -87,11 +87,22 @@ switch -- $phase {
         # Detailed route
         # ====================================================================
 
-        # One call runs the router's whole schedule, since each call counts
-        # its passes from 0 again; six passes had left 901 violations after
-        # the second. A pin that loses its access point (DRT-1231, a scan
-        # enable pin in the third pass) has its instance's wires taken off
-        # and the call runs again.
+        # The incremental route on rev A's wires stopped twice on the same
+        # scan enable pin without an access point (DRT-1231) in its third
+        # pass, 46 minutes in, also after that flop's wires were taken off.
+        # Every signal wire goes instead, and the router routes the whole
+        # slice again on the kept guides in one call of its whole schedule,
+        # as rev A's route does. The clock tree keeps its wires.
+        set taken 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr taken
+            }
+        }
+        utl::info FLW 116 "wires of $taken signal nets taken off"
         route_with_access_retry 64 $report_dir/revb_drc.rpt
         utl::info FLW 87 "[detailed_route_num_drvs] router violations"
         check_antennas -report_file $report_dir/revb_antenna.rpt

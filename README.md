@@ -15,8 +15,8 @@ scaler and the register port. The target is ASAP7 at 1.06 GHz (943 ps) at SS
 The routed top of runs/top_sram_clock.rst with its signal wiring, drawn by
 `ROUTING=1 scripts/layout_picture.py`: four slices, the north slices' buses
 on M7 over the south ones, the hub along the south edge and the notch on
-the east. The slice of this build (runs/slice_rebuild.rst, routed to two
-router violations) is drawn in doc/images/irc_slice_route.png.
+the east. The slice of this build (runs/slice_trim.rst, routed with no
+router violation) is drawn in doc/images/irc_slice_route.png.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the notes
@@ -44,12 +44,15 @@ Closed:
 - The slot-level, four-state reset and scan shift checks pass. The slice's
   size passes against the corrected limit of 312,000 cells.
 - The slice's detailed route converges: one call of the router with its
-  whole schedule takes the first pass's 31,272 violations to 2 in 56
-  minutes, and the slice's DRC, LVS and IR checks pass on that layout
-  (runs/slice_rebuild.rst). The cause of most M2 markers was pin access
-  inside seven and-or cell families, which synthesis no longer maps.
+  whole schedule takes the first pass's 31,571 violations to 0 after its
+  fifth pass in 60 minutes, with the stacked SRAMs six M4 tracks apart,
+  and the slice's routing, DRC, LVS and IR checks pass on that layout
+  (runs/slice_trim.rst). The cause of most M2 markers was pin access
+  inside seven and-or cell families, which synthesis no longer maps
+  (runs/slice_rebuild.rst).
 - The slice's equivalence with the RTL (`rtl`) and its clock checks
-  (`clocks`: clock slew, port-register skew) pass on this build.
+  (`clocks`: clock slew, port-register skew) pass on this build; 26 of its
+  checks pass.
 - Both levels reach GDS and a full sign-off run, every miss with its
   pending row. Hand-off views of rev A are built by `make handoff`
   (runs/handoff.rst), and the slice's pin order is a generated, checked
@@ -59,14 +62,12 @@ Closed:
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- The slice's routing check: two M4 spacings where the upper SRAM of each
-  stacked pair abuts the lower one (runs/slice_rebuild.rst); the next
-  floorplan leaves a gap between them.
-- Slice timing: setup SS -48.7 ps and hold down to -48.9 ps, all at the
-  `in_data` inputs, whose registers this build delayed to the registers'
-  mean clock; the port budget's arithmetic says they should be clocked
-  early instead (runs/slice_rebuild.rst). Slew over 150 ps at the A pins of
-  the sequencer's gated-clock leaf buffers.
+- Slice timing: setup SS -34.0 ps on lane paths (85 endpoints) and output
+  setup -17.3 ps at 18 `out_data` outputs; hold down to -49.2 ps at
+  `in_data` inputs whose registers sit on the late half of the ungated
+  tree, which the input-path trim (flavour swaps on the routed slice)
+  cannot reach without inserting buffers (runs/slice_trim.rst). One clock
+  pin at 152.8 ps of slew, an SRAM's clock buffer.
 - The top: rebuilt to global route on this slice's views only, where hold
   repair ran into its buffer cap (10,823 buffers) at -199.3 ps of setup;
   its signed-off figures are still those of runs/top_sram_clock.rst, read
@@ -93,18 +94,18 @@ Open, with their rows in [signoff/pending](signoff/pending):
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
 
-This build (runs/slice_rebuild.rst) rebuilt the slice from synthesis at
-commit 0e1e20e: the and-or cells that blocked pin access barred, the port
-registers' leaves balanced to the registers' mean, a leaf of its own for a
-far stray register, the scan enable repaired at the route stage and one
-router call. The top was rebuilt to global route only.
+This build (runs/slice_trim.rst) rebuilt the slice from the floorplan at
+commit 7aa82f1: the stacked SRAMs six M4 tracks apart, wide gated-clock
+nets split into driver copies, the scan chains ending next to their
+`scan_out` pins, and a threshold trim of the input paths on the extracted
+route. The top was not rebuilt.
 
 ## Targets and results
 
 The table gives each target against the measured result of both
 revisions, with the run record and commit that gave it. Rev A of the slice
-is this build (runs/slice_rebuild.rst, built at commit 0e1e20e, signed off
-with signoff 1.6d at commit 0312f10); rev A of the top is that of
+is this build (runs/slice_trim.rst, built at commit 7aa82f1 and signed off
+with signoff 1.6d there); rev A of the top is that of
 runs/top_sram_clock.rst (commit 50c5394), whose slice views predate both
 slice rebuilds. Rev B has run its repair session only (the slice on this
 rev A, runs/slice_rebuild.rst; the top on its old rev A, runs/revb_trial.rst,
@@ -118,21 +119,21 @@ fakerams' typical-only views.
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | same RTL, not run | `signoff run --only bench` in CI |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | | runs/slot_level.rst |
 | Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 137,960 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
-| Setup WNS at SS, sign-off | 0 | -48.7 ps, 358 endpoints, TNS -3.13 ns (in_data inputs); output setup -18.0 ps at scan_out[1]; TT +23.2, FF +45.2 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -17.8 ps / -109.7 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
-| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -48.9 (34 endpoints), TT -40.8 (47), FF -37.0 ps (83), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | FF -8.8 ps / +5.0 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
-| Clock slew at TT at register pins | at most 60 ps | 42.2 ps (pass) | 145.8 ps | | sign-off `clocks` |
-| Port-register skew | at most 47.2 ps | 43.8 ps at SS, 36.5 TT, 31.2 FF (pass) | 161.4 ps | | sign-off `clocks` |
-| Clock insertion / spread at the flops, SS | | 246.7 to 452.9 ps, mean 396.1 ps, early to late | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
-| Slew | 150 ps (rev B: 100 ps on data nets) | 45 pins over at SS, worst 221.1 ps at the sequencer's gated-clock leaf buffers' inputs | 2,724 pins over, worst 1.132 ns | 387 / 323 pins over 100 ps (estimates) | sign-off `electrical`; runs/revb_trial.rst |
-| Global-route overflow / router violations | 0 / 0 | 0 / 2 after 64 passes (M4 spacing at the SRAM stacks) | 500 / 304 after seven passes | not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
+| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -17.8 ps / -109.7 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
+| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | FF -8.8 ps / +5.0 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
+| Clock slew at TT at register pins | at most 60 ps | 40.4 ps (pass) | 145.8 ps | | sign-off `clocks` |
+| Port-register skew | at most 47.2 ps | 32.8 ps at SS, 30.2 TT, 30.4 FF (pass) | 161.4 ps | | sign-off `clocks` |
+| Clock insertion / spread at the flops, SS | | 301.8 to 438.9 ps, mean 394.6 ps, early to late | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
+| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 2,724 pins over, worst 1.132 ns | 387 / 323 pins over 100 ps (estimates) | sign-off `electrical`; runs/revb_trial.rst |
+| Global-route overflow / router violations | 0 / 0 | 0 / 0 after 5 passes (pass) | 500 / 304 after seven passes | not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
 | DRC (kit deck) / LVS | clean | 0 markers on 94 of 468 windows (pass) / pass | 17 rules, 1,319 markers on 687 of 3,432 windows / 51 shorts | not routed | sign-off `drc`, `lvs` |
-| Static IR drop per rail | 1% slice, 2% top | 0.405% VDD, 0.402% VSS (pass) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
+| Static IR drop per rail | 1% slice, 2% top | 0.471% VDD, 0.403% VSS (pass) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
 | SLVT share | at most 35% | 6.95% | 14.2% | not measured / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
 | Cells changed by the ECO / largest move | at most 4% / 5 um | | | 2,708 cells, 1.6% (repair session on this rev A; 5.76% on the previous) / 31.8% | `scripts/eco_check.py` (runs/revb_trial.rst) |
 | Hold-buffer area | at most 10% of the standard-cell area | 2.09% (6,434 hold buffers, 480.6 of 22,951.6 um2) | 1.12% (runs/revb_trial.rst) | not measured / not measured | runs/revb_trial.rst |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | same RTL | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | same RTL | `signoff run --only mutants`; survivors in runs/mutants.rst |
-| Scan chains | every flop on a chain | 2 chains of 9,624 flops, scan shift pass on the final netlist (runs/slice_rebuild.rst) | 10 chains, pass | | `scripts/scan_shift.sh` |
+| Scan chains | every flop on a chain | 2 chains of 9,624 flops, scan shift pass on the final netlist (runs/slice_trim.rst) | 10 chains, pass | | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | | `scripts/reset_x.sh` |
 | Die area | at most 45,520 / 339,060 um2 | 45,517 um2 (256.986 x 177.120 um) | 339,054 um2 bounding box | same outline | sign-off goals |
 | Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -451.9 ps; hold SS -81.4, TT -69.1, FF -70.4 ps; shift hold FF -55.7 ps (top_sram_clock build) | | `scripts/flat_timing.tcl` |
