@@ -208,9 +208,31 @@ late half of the ungated tree; the port skew check places
 estimate had that group at +16.2 ps. The route stage's hold repair, on
 global-route parasitics, ended at -13.8 ps (RSZ-0064).
 
+The worst hold path at FF (sign-off's ``timing/func/FF/hold.rpt``) shows
+why. ``in_data_q[68]_reg`` is clocked at 267.4 ps (late derate) through
+``clkbuf_1_0_0_core_clk_regs`` (BUFx8), ``clkbuf_3_1_0_core_clk_regs``
+(13 loads, 65.6 fF) and ``clkbuf_leaf_82_core_clk_regs``, whose stage
+takes 52.7 ps with the wire to it, while the reference register
+``u_ldl.l_value[22][17]_reg`` is clocked at 204.3 ps (early derate). The
+path needs 73.5 ps of data delay and has 24.3 ps: the port, one BUFx4f
+hold buffer of the R flavour and the wire.
+
+.. code-block:: text
+
+   clkbuf_3_1_0_core_clk_regs/Y (BUFx24_ASAP7_75t_L)   13  65.6 fF  0.2134
+   clkbuf_leaf_82_core_clk_regs/Y (BUFx12f_ASAP7_75t_L) 10  14.5 fF  0.2661
+   in_data_q[68]_reg/CLK                                              0.2674
+   data arrival 0.2293, data required 0.2779, slack -0.0487 (VIOLATED)
+
 7. What is left
 ===============
 
+- The input registers on the half of the ungated tree under the BUFx8
+  ``clkbuf_1_0_0_core_clk_regs`` come in late, where the budget wants them
+  early. They need a branch of their own along the port strip, driven from
+  the tree's root net with its latency set below the mean, rather than
+  leaves of the general tree (the trial of section 1 showed that loading
+  that trunk further makes matters worse).
 - Hold at the ``in_data`` inputs needs buffers inserted on the routed
   slice, which the threshold trim cannot do: the ECO stage that rev B uses
   (repair on the extracted route, legalization, route) serves rev A too.
