@@ -408,9 +408,9 @@ order and section 2 hold for both. The differences are listed below. The
 rev B stage (``make revb-slice``, ``make revb-top``) repairs slew, setup and
 hold on rev A's final database with only new and resized cells moving, and
 ``make check-eco`` holds the result to the changed-cell share, moves,
-macros, grid, hold-buffer area and SLVT share. Only its repair session has
-run so far, without a route: on the slice of run record slice_rebuild and
-on the top of run record revb_trial.
+macros, grid, hold-buffer area and SLVT share. The slice's rev B is routed
+on the rev A of run record slice_trim; the top's rev B has run its repair
+session only (run record revb_trial).
 
 .. table:: Rev A and rev B
 
@@ -423,9 +423,10 @@ on the top of run record revb_trial.
    Database                        the flow's layout             ECO on rev A's routed database
    Constraints                     LEVEL.MODE.sdc                LEVEL.revb.MODE.sdc
    Hand-off folders                irc_slice, irc_top            irc_slice_revb, irc_top_revb
-   Status                          built, not signed off         repair session only: 1.6% of
-                                                                 the slice's cells and 31.8% of
-                                                                 the top's changed (4% allowed)
+   Status                          built, not signed off         slice routed, 1.51% of its
+                                                                 cells changed; top repair
+                                                                 session only, 31.8% changed
+                                                                 (4% allowed)
    ==============================  ============================  ================================
 
 10 Items not signed off
@@ -466,8 +467,9 @@ of its levels fails as long as the slice's own sign-off does.
                                 routing items failing, 17 DRC rules with 1,319 markers on
                                 687 of 3,432 windows and 51 LVS shorts
    Chip-level IR drop           Not computed with the chip's bump grid
-   Rev B                        Repair session only: slice (run record slice_rebuild)
-                                hold FF -8.8 ps and 387 pins over 100 ps with 1.6% of
-                                the cells changed; top (run record revb_trial) 323 pins
-                                over 100 ps with 31.8% changed, against 4%; not routed
+   Rev B                        Slice routed (run record slice_trim): setup -87.3 ps at
+                                in_data inputs, hold FF -24.1 ps and 317 pins over
+                                100 ps in the flow's report, 1.51% of the cells
+                                changed; top (run record revb_trial) repair session
+                                only, 323 pins over 100 ps with 31.8% changed
    ===========================  ==========================================================

@@ -240,3 +240,43 @@ hold buffer of the R flavour and the wire.
   ``out_data`` outputs miss by up to 34.0 and 17.3 ps at SS.
 - The net that the SRAM buffers joined needs its own split, or the SRAM
   buffers a copy of that net's driver.
+
+8. Rev B on this rev A
+======================
+
+The rev B stage ran on this build's final database (``make THREADS=4
+build/irc_slice_revb/7_revb_repair.odb`` beside the sign-off run, then
+``make THREADS=12 build/irc_slice_revb/6_final.odb`` alone). The repair
+session, with rev B's 10 ps of hold uncertainty and 100 ps on data nets:
+
+.. code-block:: text
+
+   eco_start  func_SS   setup    -34.0 ps  hold    -55.7 ps  slew misses   1729
+   eco_start  func_FF   setup     71.1 ps  hold    -51.1 ps  slew misses     39
+   eco_repair func_SS   setup     -2.2 ps  hold      7.2 ps  slew misses    124
+   eco_repair func_FF   setup     61.6 ps  hold    -21.4 ps  slew misses     22
+   [INFO FLW-0081] 2488 instances new, resized or moved
+
+The route stage took the wires of all 161,255 signal nets off and routed
+again on the kept guides in one call: 31,604 violations after pass 0,
+then 2,027, 1,000, 23, 9, 9 and 0 after pass 6, in 72.6 minutes with
+extraction at 48.9 GB peak. The earlier incremental route on rev A's
+wires had stopped twice on DRT-1231 at the same scan enable pin
+(``g_lane[1].u_lane.vreg[0][66]_reg/SE``) in its third pass, the second
+time after that flop's nets were cleared, and was ended.
+
+.. code-block:: text
+
+   final      func_SS   setup    -87.3 ps  hold      2.6 ps  slew misses    317
+   final      func_FF   setup     58.4 ps  hold    -24.1 ps  slew misses     23
+
+The ECO check (``scripts/eco_check.py`` on the two final databases)
+passes: 2,488 of 164,816 cells changed (1.51%: 1,900 added, 588 resized,
+28 moved), the largest move 2.852 um, macros and supply shapes unchanged,
+hold buffers 540.6 of 23,038.1 um2 (2.35%; rev A 1.93%), SLVT 7.21%.
+
+The worst setup paths after the route are ``in_data`` inputs: the new
+route gave the port net of ``in_data[65]`` 11.4 fF, and the INVx1 that the
+SDC puts at the port drives it at 124.5 ps of slew and 57.5 ps, ahead of
+the hold buffers that the repair added (-85.7 ps at SS). Routing every net
+again moved the input paths' timing by more than the repair's margin.

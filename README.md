@@ -84,12 +84,13 @@ Open, with their rows in [signoff/pending](signoff/pending):
   XOR2, XNOR2 and HAxp5 (28 STA-1111 warnings in the two-corner sessions);
   the slice's netlist without the and-or families starts at 58.0% in the
   outline that 54% of the netlist at RTL freeze fixed (specification 9.1).
-- Rev B: its ECO, constraints, sign-off configurations and ECO check exist.
-  On this rev A the repair session changes 2,708 of the slice's cells
-  (1.6%, against 5.76% on the last rev A); its route reached 901
-  violations after two passes and stopped on a pin without access
-  (DRT-1231), so no rev B database and no rev B sign-off exist yet
-  (runs/slice_rebuild.rst, runs/revb_trial.rst).
+- Rev B of the slice is built by make on this rev A and routed with no
+  router violation (every signal net routed again on the kept guides); the
+  ECO check passes (1.51% of the cells changed, largest move 2.85 um). Its
+  flow report reads setup -87.3 ps at SS on `in_data` inputs whose port
+  nets the new route lengthened, hold -24.1 ps at FF and 317 pins over
+  100 ps (runs/slice_trim.rst). The top's rev B has run its repair session
+  only (runs/revb_trial.rst).
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
@@ -107,10 +108,11 @@ revisions, with the run record and commit that gave it. Rev A of the slice
 is this build (runs/slice_trim.rst, built at commit 7aa82f1 and signed off
 with signoff 1.6d there); rev A of the top is that of
 runs/top_sram_clock.rst (commit 50c5394), whose slice views predate both
-slice rebuilds. Rev B has run its repair session only (the slice on this
-rev A, runs/slice_rebuild.rst; the top on its old rev A, runs/revb_trial.rst,
-commit 59a6eda): its figures are estimates on rev A's SPEF and placement
-parasitics, before any route. Figures before routing rest on placement or
+slice rebuilds. Rev B of the slice is routed on this rev A (runs/slice_trim.rst,
+commit 32f6c0a); its figures below are the flow's own extracted report
+and the ECO check. Rev B of the top has run its repair session only on its
+old rev A (runs/revb_trial.rst, commit 59a6eda): its figures are estimates
+on rev A's SPEF and placement parasitics, before any route. Figures before routing rest on placement or
 global-route parasitics and are estimates, as are all that rest on the
 fakerams' typical-only views.
 
@@ -119,18 +121,18 @@ fakerams' typical-only views.
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | same RTL, not run | `signoff run --only bench` in CI |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | | runs/slot_level.rst |
 | Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 137,960 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
-| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -17.8 ps / -109.7 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
-| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | FF -8.8 ps / +5.0 ps (estimates) | sign-off `slack`; runs/revb_trial.rst |
+| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -87.3 ps (flow report, in_data inputs) / -109.7 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
+| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | SS +2.6, FF -24.1 ps (flow report) / +5.0 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
 | Clock slew at TT at register pins | at most 60 ps | 40.4 ps (pass) | 145.8 ps | | sign-off `clocks` |
 | Port-register skew | at most 47.2 ps | 32.8 ps at SS, 30.2 TT, 30.4 FF (pass) | 161.4 ps | | sign-off `clocks` |
 | Clock insertion / spread at the flops, SS | | 301.8 to 438.9 ps, mean 394.6 ps, early to late | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
-| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 2,724 pins over, worst 1.132 ns | 387 / 323 pins over 100 ps (estimates) | sign-off `electrical`; runs/revb_trial.rst |
-| Global-route overflow / router violations | 0 / 0 | 0 / 0 after 5 passes (pass) | 500 / 304 after seven passes | not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
+| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 2,724 pins over, worst 1.132 ns | 317 pins over 100 ps at SS, worst 152.2 ps (flow report) / 323 (estimate) | sign-off `electrical`; runs/revb_trial.rst |
+| Global-route overflow / router violations | 0 / 0 | 0 / 0 after 5 passes (pass) | 500 / 304 after seven passes | 0 / 0 after 7 passes / not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
 | DRC (kit deck) / LVS | clean | 0 markers on 94 of 468 windows (pass) / pass | 17 rules, 1,319 markers on 687 of 3,432 windows / 51 shorts | not routed | sign-off `drc`, `lvs` |
 | Static IR drop per rail | 1% slice, 2% top | 0.471% VDD, 0.403% VSS (pass) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
-| SLVT share | at most 35% | 6.95% | 14.2% | not measured / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
-| Cells changed by the ECO / largest move | at most 4% / 5 um | | | 2,708 cells, 1.6% (repair session on this rev A; 5.76% on the previous) / 31.8% | `scripts/eco_check.py` (runs/revb_trial.rst) |
-| Hold-buffer area | at most 10% of the standard-cell area | 2.09% (6,434 hold buffers, 480.6 of 22,951.6 um2) | 1.12% (runs/revb_trial.rst) | not measured / not measured | runs/revb_trial.rst |
+| SLVT share | at most 35% | 6.93% | 14.2% | 7.21% / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
+| Cells changed by the ECO / largest move | at most 4% / 5 um | | | 2,488 cells, 1.51%, largest move 2.852 um (routed, pass) / 31.8% (repair trial) | `scripts/eco_check.py` (runs/slice_trim.rst, runs/revb_trial.rst) |
+| Hold-buffer area | at most 10% of the standard-cell area | 1.93% (440.7 of 22,859.1 um2, `scripts/eco_check.py`) | 1.12% (runs/revb_trial.rst) | 2.35% / not measured | runs/revb_trial.rst |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | same RTL | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | same RTL | `signoff run --only mutants`; survivors in runs/mutants.rst |
 | Scan chains | every flop on a chain | 2 chains of 9,624 flops, scan shift pass on the final netlist (runs/slice_trim.rst) | 10 chains, pass | | `scripts/scan_shift.sh` |
