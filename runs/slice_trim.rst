@@ -280,3 +280,23 @@ route gave the port net of ``in_data[65]`` 11.4 fF, and the INVx1 that the
 SDC puts at the port drives it at 124.5 ps of slew and 57.5 ps, ahead of
 the hold buffers that the repair added (-85.7 ps at SS). Routing every net
 again moved the input paths' timing by more than the repair's margin.
+
+Rev B sign-off
+--------------
+
+``signoff run signoff/irc_slice_revb.toml -j 8 --record`` at commit
+64155e4 was ended 25 minutes in, so that the session could land. The
+checks rtl, gatesim, ir, exceptions, constrained, clocks, sdc, drc,
+routing, goals and record were not reached, and runs/signoff.csv was not
+written. Passed: lock, design, bench, size, placement, coverage,
+structure, grid, equiv (rev B's netlist against rev A's), frozen,
+mutants, lvs, crossings, macros, parasitics, corners and power. Open:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.085669 ns, in_data[65] to in_data_q[65]_reg/D; 68 of 39300 endpoints miss
+   fail output_setup/func/SS: -0.002005 ns, out_data[139]_reg/QN to out_data[139]; 5 of 261 endpoints miss
+   fail hold/func/TT: -0.013868 ns, in_data[25] to in_data_q[25]_reg/D; 13 of 39300 endpoints miss
+   fail hold/func/FF: -0.025393 ns, in_data[63] to in_data_q[63]_reg/D; 151 of 39300 endpoints miss
+   fail slew/func/SS: 317 pins over; worst _286463_/A 0.1522 ns (at most 0.1)
+   fail slew/func/TT: 31 pins over; worst clkbuf_macro_163402/A 0.1457 ns (at most 0.1)

@@ -87,9 +87,11 @@ Open, with their rows in [signoff/pending](signoff/pending):
 - Rev B of the slice is built by make on this rev A and routed with no
   router violation (every signal net routed again on the kept guides); the
   ECO check passes (1.51% of the cells changed, largest move 2.85 um). Its
-  flow report reads setup -87.3 ps at SS on `in_data` inputs whose port
-  nets the new route lengthened, hold -24.1 ps at FF and 317 pins over
-  100 ps (runs/slice_trim.rst). The top's rev B has run its repair session
+  sign-off run, ended before its DRC, routing and IR checks, reads setup
+  -85.7 ps at SS on `in_data` inputs whose port nets the new route
+  lengthened, hold -25.4 ps at FF and 317 pins over 100 ps; its
+  equivalence with rev A, frozen, LVS and clock-domain checks pass
+  (runs/slice_trim.rst). The top's rev B has run its repair session
   only (runs/revb_trial.rst).
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
@@ -109,8 +111,8 @@ is this build (runs/slice_trim.rst, built at commit 7aa82f1 and signed off
 with signoff 1.6d there); rev A of the top is that of
 runs/top_sram_clock.rst (commit 50c5394), whose slice views predate both
 slice rebuilds. Rev B of the slice is routed on this rev A (runs/slice_trim.rst,
-commit 32f6c0a); its figures below are the flow's own extracted report
-and the ECO check. Rev B of the top has run its repair session only on its
+commit 32f6c0a); its figures below are from its sign-off run at commit
+64155e4, ended before its last checks, and the ECO check. Rev B of the top has run its repair session only on its
 old rev A (runs/revb_trial.rst, commit 59a6eda): its figures are estimates
 on rev A's SPEF and placement parasitics, before any route. Figures before routing rest on placement or
 global-route parasitics and are estimates, as are all that rest on the
@@ -121,12 +123,12 @@ fakerams' typical-only views.
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | same RTL, not run | `signoff run --only bench` in CI |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | | runs/slot_level.rst |
 | Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 137,960 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
-| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -87.3 ps (flow report, in_data inputs) / -109.7 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
-| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | SS +2.6, FF -24.1 ps (flow report) / +5.0 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
+| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -85.7 ps, 68 endpoints (in_data inputs), output setup -2.0 ps / -109.7 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
+| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | SS met, TT -13.9, FF -25.4 ps (151 endpoints, in_data) / +5.0 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
 | Clock slew at TT at register pins | at most 60 ps | 40.4 ps (pass) | 145.8 ps | | sign-off `clocks` |
 | Port-register skew | at most 47.2 ps | 32.8 ps at SS, 30.2 TT, 30.4 FF (pass) | 161.4 ps | | sign-off `clocks` |
 | Clock insertion / spread at the flops, SS | | 301.8 to 438.9 ps, mean 394.6 ps, early to late | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
-| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 2,724 pins over, worst 1.132 ns | 317 pins over 100 ps at SS, worst 152.2 ps (flow report) / 323 (estimate) | sign-off `electrical`; runs/revb_trial.rst |
+| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 2,724 pins over, worst 1.132 ns | 317 pins over 100 ps at SS, worst 152.2 ps; 31 at TT, 28 at FF / 323 (estimate) | sign-off `electrical`; runs/revb_trial.rst |
 | Global-route overflow / router violations | 0 / 0 | 0 / 0 after 5 passes (pass) | 500 / 304 after seven passes | 0 / 0 after 7 passes / not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
 | DRC (kit deck) / LVS | clean | 0 markers on 94 of 468 windows (pass) / pass | 17 rules, 1,319 markers on 687 of 3,432 windows / 51 shorts | not routed | sign-off `drc`, `lvs` |
 | Static IR drop per rail | 1% slice, 2% top | 0.471% VDD, 0.403% VSS (pass) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
