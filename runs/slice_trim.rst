@@ -285,7 +285,7 @@ Rev B sign-off
 --------------
 
 ``signoff run signoff/irc_slice_revb.toml -j 8 --record`` at commit
-64155e4 was ended 25 minutes in, so that the session could land. The
+64155e4 was ended 25 minutes in, for lack of time. The
 checks rtl, gatesim, ir, exceptions, constrained, clocks, sdc, drc,
 routing, goals and record were not reached, and runs/signoff.csv was not
 written. Passed: lock, design, bench, size, placement, coverage,
