@@ -186,7 +186,7 @@ $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call TIMED,$(TOP)/logs/3_place.log) $(OPENROAD) flow/irc_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) $(CLOCK_LIB) flow/irc_top/clock.tcl flow/irc_top/restitch.tcl $(TOP_FUNC) $(TOP_SHIFT))
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) $(CLOCK_LIB) flow/irc_top/clock.tcl flow/irc_top/restitch.tcl flow/irc_top/trunk.tcl $(TOP_FUNC) $(TOP_SHIFT))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call TIMED,$(TOP)/logs/4_cts.log) $(OPENROAD) flow/irc_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep -E 'FLW|ERROR'

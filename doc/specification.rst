@@ -330,6 +330,25 @@ The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1).
 Every clock gate is an ICG whose test enable is ``scan_en``, and every gate is
 held open while its domain is in reset.
 
+Each slice's registers sit about 395 ps behind its ``core_clk`` pin at SS
+(runs/slice_trim.rst). The top's registers lie in the hub strip, and the
+top distributes ``core_clk`` so that its registers and the slices'
+registers are clocked together. A root buffer beside the clock pin drives
+two kinds of branch:
+
+- a chain of buffers to each slice's clock pin, the north slices' across
+  the south slice on M7, delayed to a common pin arrival;
+- a common head for the hub, from which a chain of buffers runs to a tap
+  in each band of the hub (97.4 um along x), one tap for the band's
+  registers and one for its clock gates. The tree below each tap and each
+  gate is built by the tree builder.
+
+Every branch and every leaf of the hub is then delayed to the latest of
+them, or to the slices' registers where those come later, so that the
+slices' pins arrive at that target less the slices' own insertion delay.
+The queue SRAMs' clock buffers hang two tree levels above their nearest
+leaf, to clock them before the registers that write them.
+
 8.2 Resets
 ----------
 

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/clock.tcl
 source [file dirname [info script]]/restitch.tcl
+source [file dirname [info script]]/trunk.tcl
 
 read_db $build_dir/3_place.odb
 set func_sdc  constraints/irc_top.func.sdc
@@ -20,76 +21,56 @@ log_step load
 # Tree
 # ============================================================================
 
-# The SRAMs leave the tree builder, which would give them a macro tree of
-# their own, early against the flops; they join the register tree after
-set sram_clocks [detach_macro_clocks $macros]
-
-# Left to the tree builder, the slices' insertion delay is matched by chains
-# of delay buffers on the top's registers (500 ps of skew in a trial); their
-# clock pins are taken off the same way and fed early from the root
+# The top's registers lie in the hub strip, 779 um long, and the slices'
+# registers sit about 395 ps behind their clock pins (runs/slice_trim.rst).
+# Left to the tree builder, the hub's registers spread over 186 ps and more
+# and the slices came in 55 to 145 ps after them (runs/top_channel_hold.rst).
+# The tree is built instead from a root buffer beside the clock pin: a chain
+# of BUFx24 to each slice's pin, a common head for the hub, and from it a
+# chain to a tap for each band of the hub, registers and clock gates apart.
+# The tree builder adds only the trees below the taps and the gates.
+set sram_clocks  [detach_macro_clocks $macros]
 set slice_clocks [detach_macro_clocks irc_slice]
 
-set clock_root_buffer      BUFx24_ASAP7_75t_L
-set clock_buffers          {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set clock_cluster_size     24
-set clock_cluster_diameter 40
-set macro_clock_buffer     BUFx8_ASAP7_75t_L
+set trunk_spacing 90.0
+set hub_band      97.4
+set core_port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+lassign [build_clock_root core_clk BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L] clock_root hub_head
+set taps  [build_hub_trunk $core_port_net $hub_head BUFx16f_ASAP7_75t_L $hub_band $trunk_spacing]
+set feeds [build_slice_feeds $slice_clocks $clock_root BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    $trunk_spacing [expr {$core_margin + $hub_height - $macro_halo}]]
+
+set tap_nets [lmap tap $taps { output_net [lindex $tap 0] }]
+set reg_port_net [[[ord::get_db_block] findBTerm reg_clk] getNet]
+set tree_nets [concat $tap_nets [gated_nets_below $tap_nets] [list $reg_port_net] [gated_nets_below [list $reg_port_net]]]
+clock_tree_synthesis \
+    -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 40
+log_step clock_tree_synthesis
+
+# Every branch, then every leaf, is delayed to the latest of them or to the
+# slices' registers, whichever is later, and the slices' pins to that less
+# their own insertion delay: the slice's registers' mean at SS on its final
+# database (runs/slice_trim.rst, clock at the flops)
+set slice_register_latency 394.6
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set hub_target [balance_hub $hub_head $taps $feeds $slice_register_latency \
+    BUFx16f_ASAP7_75t_L BUFx4f_ASAP7_75t_L 10.0]
+log_step balance
 
 # The SRAMs' write inputs need their clock early against the registers that
 # drive them: with each SRAM's own buffer on the output of the nearest leaf
 # buffer, 1,032 SRAM inputs failed hold at FF on placement estimates; one
 # level up, 1,019; two levels up, 173 (-14.7 ps at worst), with the same
 # setup (runs/top_closure.rst, SRAM hold at the fast corner)
-set macro_hoist_levels 2
+attach_macro_clocks $sram_clocks BUFx8_ASAP7_75t_L
+hoist_macro_clocks 2
 
-# Each SRAM's clock buffer moves up the tree through plain buffers, one level
-# at a time: from the output of the buffer that drives its input net to that
-# buffer's input. It stops at a clock gate or the root, so the SRAM stays on
-# its own gating.
-proc hoist_macro_clocks {levels} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach buffer [$block getInsts] {
-        if {![string match clkbuf_macro_* [$buffer getName]]} continue
-        set input [$buffer findITerm A]
-        set done 0
-        for {set level 0} {$level < $levels} {incr level} {
-            set net [$input getNet]
-            set driver ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-            }
-            if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-            set upper [[$driver findITerm A] getNet]
-            if {$upper eq "NULL"} break
-            $input disconnect
-            $input connect $upper
-            incr done
-        }
-        if {$done != $levels} {
-            utl::warn FLW 80 "[$buffer getName] moved up $done of $levels tree levels"
-        }
-        incr moved $done
-        utl::info FLW 81 "[$buffer getName] on [[$input getNet] getName], $done levels up"
-    }
-    if {$moved == 0} {
-        utl::error FLW 82 "no SRAM clock buffer moved up the tree"
-    }
-}
-
-clock_tree_synthesis \
-    -root_buf $clock_root_buffer \
-    -buf_list $clock_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
-attach_macro_clocks $sram_clocks $macro_clock_buffer
-hoist_macro_clocks $macro_hoist_levels
-attach_block_clocks $slice_clocks BUFx12f_ASAP7_75t_L
-repair_clock_nets
-log_step clock_tree_synthesis
-
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 pull_off_blocks
 detailed_placement -max_displacement $legal_reach
@@ -112,15 +93,8 @@ restitch_by_arrival core_clk {scan_in[8]} {scan_out[8]} 25.0 10.0
 estimate_parasitics -placement
 report_stage cts_restitched $report_dir
 
-# Flat timing reads hold inside a block a few ps worse than the block alone
-set hold_margin 8
-
+# Hold is repaired at the route stage, with the slow and fast corners loaded
 repair_timing -setup -repair_tns $repair_tns
-
-# The top's tree spreads over about 550 ps: the registers lie along the
-# whole L outline, and the leaves at its far ends sit behind long wires.
-# Hold repair then wants over 15,000 buffers, which the hub cannot hold
-# (DPL-0036), so the top repairs setup only and its hold misses stay open.
 pull_off_blocks
 detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement

@@ -93,17 +93,12 @@ switch -- $phase {
         # Detailed route
         # ====================================================================
 
-        # A pin that loses its access point stops the router (DRT-1231) on
-        # nets that the ECO did not touch; their wires go and the router
-        # runs once more
-        if {[catch {detailed_route -output_drc $report_dir/revb_drc.rpt -verbose 1 -droute_end_iter 6} message]} {
-            if {![string match *DRT-1231* $message]} {
-                error $message
-            }
-            utl::warn FLW 83 "detailed route stopped on a pin without access; routing again around the new cells"
-            destroy_net_wires [neighbours [read_cells $build_dir/revb_changed.txt] 2.0]
-            detailed_route -output_drc $report_dir/revb_drc.rpt -verbose 1 -droute_end_iter 6
-        }
+        # The router runs its whole schedule on the kept wires and the new
+        # cells' nets. A pin that loses its access point stops it (DRT-1231)
+        # on nets that the ECO did not touch: that instance's wires go and
+        # the call runs again (route_with_access_retry, flow/lib/flow.tcl).
+        route_with_access_retry 64 $report_dir/revb_drc.rpt
+        utl::info FLW 87 "[detailed_route_num_drvs] router violations"
         check_antennas -report_file $report_dir/revb_antenna.rpt
         log_step detailed_route
 

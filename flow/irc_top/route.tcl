@@ -71,8 +71,12 @@ utl::info FLW 60 "non-default rule taken off $cleared clock nets"
 # fast corner's misses are met here and not left to the timing ECO. The hold
 # buffers are capped at a fifth of the cells; where the cap is met the
 # repair stops and says so, and the timing ECO takes the rest.
+# The second stepping limits data-net transitions to 100 ps within 4% of
+# changed cells, and its repair trial on this level added 6,876 slew
+# buffers, 31.8% of the cells (runs/revb_trial.rst): data nets are kept
+# 35% under the 150 ps limit here (97.5 ps), as in the slice
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 35
 repair_timing -setup -repair_tns $repair_tns
 set hold_margin 8
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
