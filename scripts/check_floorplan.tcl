@@ -363,9 +363,10 @@ utl::info CHK 4 "$scan_flops scan flops"
 # ============================================================================
 
 # The driver of a net through buffers and inverters: an instance, a port
-# name, or "" when none is found
+# name, or "" when none is found. The top's chain ends cross the die through
+# up to 17 repeaters (scan_out[1] from u_slice0), so the walk allows 64.
 proc chain_driver {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
                 return [list port [$bterm getName]]

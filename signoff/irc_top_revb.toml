@@ -97,7 +97,7 @@ reason = "four-phase request and acknowledge of the register port, each through 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.request_data[*]_reg", "u_regs.request_address[*]_reg", "u_regs.request_write_reg",
-          "u_regs.rbs_clamped[*]_reg", "u_regs.rbs_field[*]_reg"]
+          "u_regs.rbs_field[*]_reg"]
 reason = "held on the reg_clk side from the request until the acknowledge returns; the core side takes them only after the synchronized request"
 
 [[crossing]]
