@@ -127,9 +127,9 @@ um on the notch.
 
 The clock arrivals at SS on the extracted layouts are listed below, from the
 project's clock report on each level's final database (run records
-slice_trim for the slice, top_sram_clock for the top, whose slice was
-an earlier one). The top's figures stop at a slice's clock pin, and the
-slice's figures start there.
+slice_trim for the slice, top_trunk for the top). The top's figures stop
+at a slice's clock pin, and the slice's figures start there. Earliest is
+the early arrival with the 5% derate, latest the late one.
 
 .. table:: Clock insertion delay at SS
 
@@ -139,23 +139,26 @@ slice's figures start there.
    =========  ========  ==========================  =====  ====================  =========
    irc_slice  core_clk  Flip-flops                  19248  301.8 to 438.9        394.6
    irc_slice  core_clk  SRAMs                       4      324.1 to 481.1        424.4
-   irc_top    core_clk  Flip-flops                  8920   464.1 to 795.7        624.4
-   irc_top    core_clk  SRAMs                       4      448.1 to 556.3        535.5
-   irc_top    core_clk  Slice clock pins            4      251.5 to 430.9        355.0
-   irc_top    reg_clk   Flip-flops                  65     126.3 to 149.2        146.9
+   irc_top    core_clk  Flip-flops                  8967   667.7 to 946.9        811.6
+   irc_top    core_clk  SRAMs                       4      645.4 to 819.3        792.2
+   irc_top    core_clk  Slice clock pins            4      311.7 to 393.7        368.3
+   irc_top    reg_clk   Flip-flops                  65     74.5 to 92.5          90.3
    =========  ========  ==========================  =====  ====================  =========
 
-Timed flat, with both levels' netlists and SPEF, core_clk reaches the
-slices' registers from the top's pin at 523.5 to 868.1 ps (mean 664.0 ps)
-and the top's own at 448.1 to 795.7 ps at SS (flat timing, run record
-top_sram_clock).
+The top's clock is a designed trunk (specification section 8.1): its
+registers are delayed to the slices' registers, whose pins are fed early
+by the slices' insertion delay. Timed flat, with both levels' netlists and
+SPEF, core_clk reaches the slices' registers from the top's pin at 577.7
+to 830.1 ps (mean 673.8 ps) and the top's own at 645.4 to 946.9 ps (mean
+757.3 ps) at SS, as the flat timing script measures them (run record
+top_trunk).
 
 3.2 Clock at the ports
 ----------------------
 
 The port budgets of section 4 are measured from the mean clock arrival at
 the level's port registers, which sign-off's clock check gives below (run
-records slice_trim and top_sram_clock). The chip's registers that talk
+records slice_trim and top_trunk). The chip's registers that talk
 to a port should therefore be clocked at about this arrival, measured from
 the top's clock pin. The port registers' spread counts against the budget.
 
@@ -167,15 +170,14 @@ the top's clock pin. The port registers' spread counts against the budget.
    irc_slice  core_clk  SS      366.3           32.8            47.2
    irc_slice  core_clk  TT      272.8           30.2            47.2
    irc_slice  core_clk  FF      221.1           30.4            47.2
-   irc_top    core_clk  SS      585.3           161.4           47.2
-   irc_top    core_clk  TT      439.3           134.9           47.2
-   irc_top    core_clk  FF      357.8           121.7           47.2
-   irc_top    reg_clk   SS      137.6           2.4             500
+   irc_top    core_clk  SS      757.3           38.1            47.2
+   irc_top    core_clk  TT      576.2           34.8            47.2
+   irc_top    core_clk  FF      473.4           36.0            47.2
+   irc_top    reg_clk   SS      83.8            3.1             500
    =========  ========  ======  ==============  ==============  ==========
 
-The top's core_clk spread is over its limit at every corner (section 10).
-The latest port register is ``g_queue[1].u_outq.head_data[253]_reg`` at
-746.7 ps at SS.
+The latest port register at SS is ``g_queue[3].u_outq.head_data[216]_reg``
+at 795.4 ps.
 
 4 Port timing
 =============
@@ -214,7 +216,7 @@ slice at each port. The reset pins have no port budget (section 5), and
 -----------------------
 
 The worst port paths at sign-off are listed below (run records
-slice_signoff and top_sram_clock). Input paths are counted with the
+slice_signoff and top_trunk). Input paths are counted with the
 register-to-register paths in sign-off's setup figure and are not reported
 apart.
 
@@ -227,12 +229,13 @@ apart.
    irc_slice  Output setup        TT      +48.1        to scan_out[1]
    irc_slice  Output setup        FF      +68.7        to scan_out[1]
    irc_slice  Output hold         SS      +123.9       in_ready_reg to in_ready
-   irc_top    Output setup        SS      -107.8       u_slice1/scan_out[1] to
-                                                       scan_out[3], 3 of 346 endpoints
-   irc_top    Output setup        TT      -35.5        as at SS
-   irc_top    Output setup        FF      +3.5         as at SS
-   irc_top    Output hold         SS      +102.0       u_slice3/scan_out[1] to
-                                                       scan_out[7]
+   irc_top    Output setup        SS      -108.5       u_slice0/scan_out[1] to
+                                                       scan_out[1], 9 of 346 endpoints
+   irc_top    Output setup        TT      -9.7         as at SS
+   irc_top    Output setup        FF      +47.6        as at SS
+   irc_top    Output hold         SS      +89.1        u_slice3/scan_out[0] to
+                                                       scan_out[6]
+   irc_top    Output hold         FF      +37.8        as at SS
    =========  ==================  ======  ===========  =================================
 
 In shift mode the output paths of both levels meet their budgets with at
@@ -296,17 +299,16 @@ accesses from the 35th core_clk edge after ``core_rst_n`` rises.
 The block has full scan in ten chains, one clock domain each. With
 ``scan_en`` = 1 every scan flip-flop shifts and every clock gate is open,
 and both clocks run at 10 ns. The chains are listed below, with their
-lengths from the floorplan check on the final netlists (run record
-top_sram_clock).
+lengths from the floorplan check on the final netlists (run records
+slice_trim and top_trunk).
 
 .. table:: Scan chains
 
    ========================  ==========  =================================  =========
    scan_in, scan_out bits    Clock       Chain                              Flip-flops
    ========================  ==========  =================================  =========
-   [2s+1:2s], s = 0 to 3     core_clk    Two chains of slice ``s``          9,569 and
-                                                                            9,570
-   [8]                       core_clk    Top registers                      8,918
+   [2s+1:2s], s = 0 to 3     core_clk    Two chains of slice ``s``          9,624 each
+   [8]                       core_clk    Top registers                      8,965
    [9]                       reg_clk     Top registers                      63
    ========================  ==========  =================================  =========
 
@@ -315,7 +317,7 @@ and a chain's output is the input inverted once per stage. The first stages
 of the synchronizers are plain flip-flops outside every chain. No chain
 crosses between clocks, so none has a lockup latch. The shift through every
 chain of both final netlists passes the project's scan shift check (run
-record top_sram_clock). Capture is timed by the func mode,
+record top_trunk). Capture is timed by the func mode,
 and no separate capture mode is constrained.
 
 7 Power and supplies
@@ -345,8 +347,7 @@ pins are internal to the top and need nothing from the chip.
 
 The power of each level on the sustained workload run at the rated clocks,
 in func mode at TT, is listed below (sign-off's power check as recorded in
-run records slice_trim for the slice and top_sram_clock for the top,
-which was built with the earlier slice). These figures are estimates. The SRAM power is only what
+run records slice_trim for the slice and top_trunk for the top). These figures are estimates. The SRAM power is only what
 the typical views and the specification's 6 mW per 256 x 128 and 7 mW per
 64 x 256 macro give, and the activity comes from a run without cell delays,
 which leaves glitch power out.
@@ -358,7 +359,7 @@ which leaves glitch power out.
                                                            (mW)
    =========  ==========  ===============================  ===========  ===========
    irc_slice  98.16       37.98 (four SRAMs)               0.74         seed 11
-   irc_top    444.2       421.6 (four slices at 95.37      0.63         seed 1
+   irc_top    457.2       420.7 (four slices at 98.16      0.64         seed 1
                           each and the four queue SRAMs)   (own cells)
    =========  ==========  ===============================  ===========  ===========
 
@@ -379,12 +380,11 @@ the drop in the bumps and in the chip's own grid is not in them.
    Level      VDD          VSS          Limit       Worst place
    =========  ===========  ===========  ==========  ===========================
    irc_slice  0.40%        0.40%        1%          u_buffer_a at (17.7, 31.5)
-   irc_top    4.38%        4.26%        2%          over u_slice3 at (397.4,
-                                                    158.3) um
+   irc_top    1.19%        1.16%        2%          u_slice3 (VDD), u_slice0
+                                                    (VSS) at their centres
    =========  ===========  ===========  ==========  ===========================
 
-The top's drop is over its share (section 10). The drop with the chip's bump
-grid has not been computed.
+The drop with the chip's bump grid has not been computed.
 
 8 SRAM views
 ============
@@ -409,8 +409,9 @@ rev B stage (``make revb-slice``, ``make revb-top``) repairs slew, setup and
 hold on rev A's final database with only new and resized cells moving, and
 ``make check-eco`` holds the result to the changed-cell share, moves,
 macros, grid, hold-buffer area and SLVT share. The slice's rev B is routed
-on the rev A of run record slice_trim; the top's rev B has run its repair
-session only (run record revb_trial).
+on the rev A of run record slice_trim. The top's rev B repair session on
+the rev A of run record top_trunk stopped at its buffer cap after 3,163
+slew buffers, so the top has no rev B database.
 
 .. table:: Rev A and rev B
 
@@ -425,21 +426,20 @@ session only (run record revb_trial).
    Hand-off folders                irc_slice, irc_top            irc_slice_revb, irc_top_revb
    Status                          built, not signed off         slice routed, 1.51% of its
                                                                  cells changed; top repair
-                                                                 session only, 31.8% changed
-                                                                 (4% allowed)
+                                                                 stopped at its cap, over
+                                                                 5.6% changed (4% allowed)
    ==============================  ============================  ================================
 
 10 Items not signed off
 =======================
 
 Neither level is signed off. The open items are listed below with their
-figures at SS unless a corner is named (run records slice_trim,
-top_sram_clock and handoff). The slice's sign-off is open on slack and
-electrical with 26 checks passing; its routing, DRC, LVS, IR, equivalence
-and clock checks pass. The top's figures read the slices through views
-written without the slices' wires, about 135 ps early on their outputs,
-and predate the slices of slice_rebuild and slice_trim. The top's check
-of its levels fails as long as the slice's own sign-off does.
+figures at SS unless a corner is named (run records slice_trim and
+top_trunk). The slice's sign-off is open on slack and electrical with 26
+checks passing; its routing, DRC, LVS, IR, equivalence and clock checks
+pass. The top's routing, LVS and IR checks and its port-register skew pass
+on the rebuilt top. The top's check of its levels fails as long as the
+slice's own sign-off does.
 
 .. table:: Open items
 
@@ -452,24 +452,21 @@ of its levels fails as long as the slice's own sign-off does.
                                 in_data inputs
    Slice slew                   One pin over 150 ps: 152.8 ps at the input of an SRAM's
                                 clock buffer
-   Top setup and hold           Setup -283.2 ps (245 endpoints, -12.2 ns), TT -77.1 ps,
-                                FF met, and output setup -107.8 ps at scan_out[3]. Hold
-                                -81.4 ps (477 endpoints), TT -69.1 ps (678), FF -70.4 ps
-                                (1,132)
-   Flat timing                  Func setup -451.9 ps, TT -224.2 ps, FF -91.4 ps. Func
-                                hold -81.4 ps, TT -69.1 ps, FF -70.4 ps. Shift hold
-                                -11.9 ps, TT -35.3 ps, FF -55.7 ps
-   Top port clock skew          161.4 ps at 244 of 577 port registers, against 47.2 ps
-   Top slew and clock slew      2,724 pins over 150 ps, worst 1,132 ps. Clock slew
-                                145.8 ps at TT at 142 pins
-   Top IR drop                  VDD 4.38%, VSS 4.26%, against 2%
-   Top routing, DRC, LVS        304 router violations and an overflow of 500, 20 of 24
-                                routing items failing, 17 DRC rules with 1,319 markers on
-                                687 of 3,432 windows and 51 LVS shorts
+   Top setup and hold           Setup -247.5 ps (800 endpoints, -45.4 ns), TT -65.3 ps,
+                                FF met, and output setup -108.5 ps at scan_out[1]. Hold
+                                -79.8 ps (289 endpoints), TT -69.1 ps (309), FF -67.9 ps
+                                (822)
+   Flat timing                  Func setup -213.5 ps, TT -64.5 ps, FF met. Func hold
+                                -79.8 ps, TT -69.1 ps, FF -67.9 ps. Shift hold -44.9 ps,
+                                TT -27.5 ps, FF -38.0 ps
+   Top slew and clock slew      1,032 pins over 150 ps, worst 1,135 ps, on bus nets that
+                                the router took round a south slice. Clock slew 147.8 ps
+                                at TT at 89 pins
    Chip-level IR drop           Not computed with the chip's bump grid
    Rev B                        Slice routed (run record slice_trim): setup -87.3 ps at
                                 in_data inputs, hold FF -24.1 ps and 317 pins over
                                 100 ps in the flow's report, 1.51% of the cells
-                                changed; top (run record revb_trial) repair session
-                                only, 323 pins over 100 ps with 31.8% changed
+                                changed; top (run record top_trunk) repair stopped at
+                                its buffer cap after 3,163 slew buffers, 5.6% of the
+                                cells, with 3,708 pins over 100 ps at its start
    ===========================  ==========================================================

@@ -13,16 +13,16 @@ irc_slice,synth_cells,170109
 irc_slice,timed_endpoints,79122
 irc_slice,wire_length_um,1.10846e+06
 irc_top,bench_subband_cycles,11704
-irc_top,cell_area_um2,7522.61
+irc_top,cell_area_um2,8670.35
 irc_top,core_area_um2,336436
 irc_top,die_area_um2,339054
 irc_top,excepted_endpoints,640
 irc_top,exceptions,14
-irc_top,hold_slack_ns,-0.081445
+irc_top,hold_slack_ns,-0.079806
 irc_top,max_delays_ns,0.943
 irc_top,period_ns,0.943
-irc_top,power_mw,444.229
-irc_top,setup_slack_ns,-0.28318
-irc_top,synth_cells,25004
-irc_top,timed_endpoints,41218
-irc_top,wire_length_um,1.43263e+06
+irc_top,power_mw,457.172
+irc_top,setup_slack_ns,-0.247536
+irc_top,synth_cells,28372
+irc_top,timed_endpoints,41402
+irc_top,wire_length_um,1.28682e+06

@@ -122,4 +122,17 @@ detailed routing.
    slice_trim              irc_slice  detailed route, 5 passes    -34.0      -1,088    n/a          0           0 router     22,022
                                       in one call; extracted
    slice_trim              irc_slice  input-path trim; sign-off   -34.0      -665      -49.2        0           0 markers    22,022
+   top_trunk               irc_top    designed clock trunk on     -296.7     -55,790   repaired     n/a         n/a          5,087
+                                      the slice_trim views;                            at route
+                                      clock tree                                       stage
+   top_trunk               irc_top    input registers fixed at    -599.0     -137,385  n/a          n/a         n/a          5,087
+                                      their pins (trial,
+                                      dropped); clock tree
+   top_trunk               irc_top    global route, repaired      -218.3     -32,839   8,518 buf.   1           n/a          5,087
+   top_trunk               irc_top    detailed route, 9 passes    -290.6     -48,754   n/a          1           0 router     5,087
+                                      in one call; extracted
+   top_trunk               irc_top    sign-off                    -247.5     -45,410   -79.8        1           0 markers    5,087
+   top_trunk               irc_top    rev B repair session on     -277.7     n/a       -84.8 (SS),  n/a         n/a          5,087
+                                      this rev A, stopped at its  (start)              -70.1 (FF)
+                                      buffer cap (RSZ-0060)                            at start
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

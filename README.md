@@ -12,10 +12,10 @@ scaler and the register port. The target is ASAP7 at 1.06 GHz (943 ps) at SS
 
 ![Routed irc_top](doc/images/irc_top_route.png)
 
-The routed top of runs/top_sram_clock.rst with its signal wiring, drawn by
-`ROUTING=1 scripts/layout_picture.py`: four slices, the north slices' buses
-on M7 over the south ones, the hub along the south edge and the notch on
-the east. The slice of this build (runs/slice_trim.rst, routed with no
+The routed top of runs/top_trunk.rst with its wiring, drawn by
+`ROUTING=1 scripts/layout_picture.py`: four slices under the M7 to M9 power
+straps, the hub along the south edge with the four queue SRAMs, and the
+notch on the east. The slice of this build (runs/slice_trim.rst, routed with no
 router violation) is drawn in doc/images/irc_slice_route.png.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
@@ -59,6 +59,13 @@ Closed:
   file.
 - The top's IR load equals the sum of the levels' power (`make check-load`,
   design review S3).
+- The top, rebuilt on a designed clock trunk (runs/top_trunk.rst): its
+  detailed route converges to 0 violations after nine passes (overflow 1
+  at global route), and its routing, DRC, LVS and IR checks pass on that
+  layout (IR drop 1.19% VDD, 1.16% VSS against 2%), as does its
+  port-register skew; 25 of its checks pass once the four stale pending
+  rows are gone. The paths between the slices' ports and the hub's bus registers
+  no longer fail setup.
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
@@ -68,14 +75,14 @@ Open, with their rows in [signoff/pending](signoff/pending):
   tree, which the input-path trim (flavour swaps on the routed slice)
   cannot reach without inserting buffers (runs/slice_trim.rst). One clock
   pin at 152.8 ps of slew, an SRAM's clock buffer.
-- The top: rebuilt to global route on this slice's views only, where hold
-  repair ran into its buffer cap (10,823 buffers) at -199.3 ps of setup;
-  its signed-off figures are still those of runs/top_sram_clock.rst, read
-  through slice views without the slices' wires. Its clock tree spreads
-  its registers over 270 ps; three attempts are recorded and none closed
-  it (runs/top_channel_hold.rst). Its static IR drop (4.38% against 2%)
-  has a new grid and bump map in the flow, not yet signed off
-  (runs/top_ir.rst). Flat timing follows the top.
+- The top's timing: setup SS -247.5 ps (800 endpoints), held by the
+  arbiter's select into the scaler, the slices' scan inputs in functional
+  mode and the input word into the distributor; hold -79.8 ps at SS and
+  -67.9 ps at FF, at scan hops between branches of a tree that the route
+  moved by up to 90 ps from the estimates it was balanced on; clock slew
+  147.8 ps at TT at 89 pins of a wide gated branch; 1,032 pins over 150 ps
+  on bus nets that the router took round a south slice through the east
+  gutter (runs/top_trunk.rst). Flat timing fails with it.
 - Weaknesses found and not yet fixed: the top bench's register-port check
   skips the power-on reset, while the interface promises `reg_ack` low from
   the third `reg_clk` edge; the top's DRC runs on the 687 of 3,432 windows
@@ -91,8 +98,10 @@ Open, with their rows in [signoff/pending](signoff/pending):
   -85.7 ps at SS on `in_data` inputs whose port nets the new route
   lengthened, hold -25.4 ps at FF and 317 pins over 100 ps; its
   equivalence with rev A, frozen, LVS and clock-domain checks pass
-  (runs/slice_trim.rst). The top's rev B has run its repair session
-  only (runs/revb_trial.rst).
+  (runs/slice_trim.rst). The top's rev B repair session on the rebuilt
+  top stopped at its hold-buffer cap after 3,163 slew buffers (5.6% of
+  the cells, against the ECO's 4%), so no rev B of the top is routed
+  (runs/top_trunk.rst).
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
@@ -101,20 +110,23 @@ This build (runs/slice_trim.rst) rebuilt the slice from the floorplan at
 commit 7aa82f1: the stacked SRAMs six M4 tracks apart, wide gated-clock
 nets split into driver copies, the scan chains ending next to their
 `scan_out` pins, and a threshold trim of the input paths on the extracted
-route. The top was not rebuilt.
+route. The top was then rebuilt from the floorplan at commit 71c4eff on
+this slice's views, with a designed clock trunk, and signed off at commit
+3c3933d (runs/top_trunk.rst).
 
 ## Targets and results
 
 The table gives each target against the measured result of both
 revisions, with the run record and commit that gave it. Rev A of the slice
 is this build (runs/slice_trim.rst, built at commit 7aa82f1 and signed off
-with signoff 1.6d there); rev A of the top is that of
-runs/top_sram_clock.rst (commit 50c5394), whose slice views predate both
-slice rebuilds. Rev B of the slice is routed on this rev A (runs/slice_trim.rst,
+with signoff 1.6d there); rev A of the top is its rebuild on this slice's
+views (runs/top_trunk.rst, built at commit 71c4eff and signed off at
+3c3933d). Rev B of the slice is routed on this rev A (runs/slice_trim.rst,
 commit 32f6c0a); its figures below are from its sign-off run at commit
-64155e4, ended before its last checks, and the ECO check. Rev B of the top has run its repair session only on its
-old rev A (runs/revb_trial.rst, commit 59a6eda): its figures are estimates
-on rev A's SPEF and placement parasitics, before any route. Figures before routing rest on placement or
+64155e4, ended before its last checks, and the ECO check. Rev B of the top
+has no database: its repair session on the rebuilt top stopped at its
+buffer cap (runs/top_trunk.rst), and the figures in its column are that
+session's start on rev A's SPEF. Figures before routing rest on placement or
 global-route parasitics and are estimates, as are all that rest on the
 fakerams' typical-only views.
 
@@ -123,24 +135,24 @@ fakerams' typical-only views.
 | Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | same RTL, not run | `signoff run --only bench` in CI |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | | runs/slot_level.rst |
 | Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 137,960 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
-| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -283.2 ps, TNS -12.2 ns (views without the slices' wires) | -85.7 ps, 68 endpoints (in_data inputs), output setup -2.0 ps / -109.7 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
-| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -81.4, TT -69.1, FF -70.4 ps | SS met, TT -13.9, FF -25.4 ps (151 endpoints, in_data) / +5.0 ps (estimate) | sign-off `slack`; runs/revb_trial.rst |
-| Clock slew at TT at register pins | at most 60 ps | 40.4 ps (pass) | 145.8 ps | | sign-off `clocks` |
-| Port-register skew | at most 47.2 ps | 32.8 ps at SS, 30.2 TT, 30.4 FF (pass) | 161.4 ps | | sign-off `clocks` |
-| Clock insertion / spread at the flops, SS | | 301.8 to 438.9 ps, mean 394.6 ps, early to late | 464.1 to 795.7 ps / 270 ps | | `scripts/clock_report.tcl` |
-| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 2,724 pins over, worst 1.132 ns | 317 pins over 100 ps at SS, worst 152.2 ps; 31 at TT, 28 at FF / 323 (estimate) | sign-off `electrical`; runs/revb_trial.rst |
-| Global-route overflow / router violations | 0 / 0 | 0 / 0 after 5 passes (pass) | 500 / 304 after seven passes | 0 / 0 after 7 passes / not routed | runs/slice_closure.rst, runs/top_sram_clock.rst |
-| DRC (kit deck) / LVS | clean | 0 markers on 94 of 468 windows (pass) / pass | 17 rules, 1,319 markers on 687 of 3,432 windows / 51 shorts | not routed | sign-off `drc`, `lvs` |
-| Static IR drop per rail | 1% slice, 2% top | 0.471% VDD, 0.403% VSS (pass) | 4.38% VDD, 4.26% VSS (new grid 0.97% VDD at the floorplan stage, runs/top_ir.rst) | not run | sign-off `ir` |
-| SLVT share | at most 35% | 6.93% | 14.2% | 7.21% / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
-| Cells changed by the ECO / largest move | at most 4% / 5 um | | | 2,488 cells, 1.51%, largest move 2.852 um (routed, pass) / 31.8% (repair trial) | `scripts/eco_check.py` (runs/slice_trim.rst, runs/revb_trial.rst) |
-| Hold-buffer area | at most 10% of the standard-cell area | 1.93% (440.7 of 22,859.1 um2, `scripts/eco_check.py`) | 1.12% (runs/revb_trial.rst) | 2.35% / not measured | runs/revb_trial.rst |
+| Setup WNS at SS, sign-off | 0 | -34.0 ps, 85 endpoints, TNS -0.66 ns (lane paths); output setup -17.3 ps at out_data[46]; TT +44.2, FF +69.1 ps | -247.5 ps, 800 endpoints, TNS -45.4 ns; output setup -108.5 ps at scan_out[1]; TT -65.3 ps, FF met | -85.7 ps, 68 endpoints (in_data inputs), output setup -2.0 ps / -277.7 ps at the repair's start | sign-off `slack`; runs/revb_trial.rst |
+| Hold WNS, sign-off | 0 (rev B with 10 ps uncertainty) | SS -49.2 (18 endpoints), TT -46.8 (36), FF -48.7 ps (118), all at in_data inputs | SS -79.8 (289 endpoints), TT -69.1 (309), FF -67.9 ps (822) | SS met, TT -13.9, FF -25.4 ps (151 endpoints, in_data) / SS -84.8, FF -70.1 ps at the repair's start | sign-off `slack`; runs/revb_trial.rst |
+| Clock slew at TT at register pins | at most 60 ps | 40.4 ps (pass) | 147.8 ps at 89 of 9,032 pins | | sign-off `clocks` |
+| Port-register skew | at most 47.2 ps | 32.8 ps at SS, 30.2 TT, 30.4 FF (pass) | 38.1 ps at SS, 34.8 TT, 36.0 FF (pass) | | sign-off `clocks` |
+| Clock insertion / spread at the flops, SS | | 301.8 to 438.9 ps, mean 394.6 ps, early to late | 667.7 to 946.9 ps, mean 811.6 ps, early to late; slices' pins 354 to 394 ps | | `scripts/clock_report.tcl` |
+| Slew | 150 ps (rev B: 100 ps on data nets) | 1 pin over at SS, 152.8 ps at an SRAM's clock buffer input | 1,032 pins over at SS, worst 1.135 ns; 898 at TT, 884 at FF | 317 pins over 100 ps at SS, worst 152.2 ps; 31 at TT, 28 at FF / 3,708 at the repair's start | sign-off `electrical`; runs/revb_trial.rst |
+| Global-route overflow / router violations | 0 / 0 | 0 / 0 after 5 passes (pass) | 1 / 0 after 9 passes (pass) | 0 / 0 after 7 passes / not routed | runs/slice_trim.rst, runs/top_trunk.rst |
+| DRC (kit deck) / LVS | clean | 0 markers on 94 of 468 windows (pass) / pass | 0 markers on 687 of 3,432 windows (pass) / pass | not routed | sign-off `drc`, `lvs` |
+| Static IR drop per rail | 1% slice, 2% top | 0.471% VDD, 0.403% VSS (pass) | 1.19% VDD, 1.16% VSS (pass) | not run | sign-off `ir` |
+| SLVT share | at most 35% | 6.93% | 10.3% | 7.21% / not measured | `scripts/check_floorplan.tcl`; runs/revb_trial.rst |
+| Cells changed by the ECO / largest move | at most 4% / 5 um | | | 2,488 cells, 1.51%, largest move 2.852 um (routed, pass) / over 5.6% (3,163 slew buffers before the repair stopped) | `scripts/eco_check.py` (runs/slice_trim.rst, runs/revb_trial.rst) |
+| Hold-buffer area | at most 10% of the standard-cell area | 1.93% (440.7 of 22,859.1 um2, `scripts/eco_check.py`) | 7.16% (621.0 of 8,670.3 um2) | 2.35% / not measured | runs/revb_trial.rst |
 | Coverage, lines / branches | 90% | 99.9% / 99.7% | pass | same RTL | `signoff run --only coverage` |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | 27 of 30 / 19 of 20 | 28 of 30 / 17 of 20 | same RTL | `signoff run --only mutants`; survivors in runs/mutants.rst |
-| Scan chains | every flop on a chain | 2 chains of 9,624 flops, scan shift pass on the final netlist (runs/slice_trim.rst) | 10 chains, pass | | `scripts/scan_shift.sh` |
+| Scan chains | every flop on a chain | 2 chains of 9,624 flops, scan shift pass on the final netlist (runs/slice_trim.rst) | 10 chains, scan shift pass on the final netlist (runs/top_trunk.rst) | | `scripts/scan_shift.sh` |
 | Four-state reset | no unknown control output | | pass | | `scripts/reset_x.sh` |
 | Die area | at most 45,520 / 339,060 um2 | 45,517 um2 (256.986 x 177.120 um) | 339,054 um2 bounding box | same outline | sign-off goals |
-| Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -451.9 ps; hold SS -81.4, TT -69.1, FF -70.4 ps; shift hold FF -55.7 ps (top_sram_clock build) | | `scripts/flat_timing.tcl` |
+| Flat timing (both final netlists with SPEFs) | 0 | | func setup SS -213.5 ps (TNS -45.9 ns), TT -64.5, FF +6.7 ps; hold SS -79.8, TT -69.1, FF -67.9 ps; shift setup met, hold SS -44.9, TT -27.5, FF -38.0 ps (runs/top_trunk.rst) | | `scripts/flat_timing.tcl` |
 
 ## Layout of the repository
 
