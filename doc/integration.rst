@@ -43,9 +43,9 @@ Liberty of each corner is written in an OpenROAD session of its own, because
 a session with several corners loaded gives the fast view the slow delays.
 The top's Liberty is timed on the top's own SPEF with the slice's Liberty of
 the same corner and without drivers on its inputs, so that the driver of
-the chip is not counted twice. The slice's Liberty is timed on its SPEF
-since the slice_closure build; the top was built and signed off with the
-earlier views, written without the slice's wire parasitics (section 10).
+the chip is not counted twice. The slice's Liberty is timed on its SPEF,
+and the top of run record top_trunk was built and run through sign-off on
+the views of the slice of run record slice_trim.
 
 The SDC files are written by the timer from the project's constraints of
 each mode, with the clock tree propagated. The port budgets refer to the

@@ -8,7 +8,7 @@ Top rebuilt on a designed clock trunk
 
 The top was rebuilt from the floorplan on the views of the slice of
 runs/slice_trim.rst, with a clock structure designed for the hub in place
-of the tree builder's tree, and signed off.
+of the tree builder's tree, and run through the sign-off command.
 
 1. The tree builder's tree
 ==========================

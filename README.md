@@ -111,16 +111,16 @@ commit 7aa82f1: the stacked SRAMs six M4 tracks apart, wide gated-clock
 nets split into driver copies, the scan chains ending next to their
 `scan_out` pins, and a threshold trim of the input paths on the extracted
 route. The top was then rebuilt from the floorplan at commit 71c4eff on
-this slice's views, with a designed clock trunk, and signed off at commit
-3c3933d (runs/top_trunk.rst).
+this slice's views, with a designed clock trunk, and its sign-off run was
+made at commit 3c3933d (runs/top_trunk.rst).
 
 ## Targets and results
 
 The table gives each target against the measured result of both
 revisions, with the run record and commit that gave it. Rev A of the slice
-is this build (runs/slice_trim.rst, built at commit 7aa82f1 and signed off
+is this build (runs/slice_trim.rst, built at commit 7aa82f1, sign-off run
 with signoff 1.6d there); rev A of the top is its rebuild on this slice's
-views (runs/top_trunk.rst, built at commit 71c4eff and signed off at
+views (runs/top_trunk.rst, built at commit 71c4eff, sign-off run at
 3c3933d). Rev B of the slice is routed on this rev A (runs/slice_trim.rst,
 commit 32f6c0a); its figures below are from its sign-off run at commit
 64155e4, ended before its last checks, and the ECO check. Rev B of the top
