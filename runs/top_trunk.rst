@@ -122,7 +122,7 @@ placement parasitics):
       2   -254.5 scan_in[] -> u_slice0/scan_in[]
 
 No path between a slice's ``out_data`` and the hub's bus registers fails
-setup any more (the last signed-off top's worst class, -283.2 ps). The
+setup any more (the worst class of the last top's sign-off run, -283.2 ps). The
 worst class is the arbiter's select: a queue's ``head_valid`` reaches the
 scaler's operand multiplexers through the arbiter and a buffer tree of
 450 ps, since the queues' head registers stand from x 177 to 777 um. The
@@ -187,7 +187,7 @@ item was its row, was not run again (87 minutes). The figures:
 .. table:: Top sign-off figures
 
    =====================  ======================================  ======================================
-   Item                   Last signed-off top                     This build
+   Item                   Last top sign-off run                   This build
                           (runs/top_sram_clock.rst)
    =====================  ======================================  ======================================
    Setup, func SS         -283.2 ps (245 endpoints)               -247.5 ps (800 endpoints, -45.4 ns),
@@ -260,7 +260,7 @@ and top's SPEFs):
    shift   FF      +558.9               -38.0
    ======  ======  ===================  =========
 
-On the last signed-off top the same script read func setup -451.9 ps at
+On the last top the same script read func setup -451.9 ps at
 SS, -224.2 at TT and -91.4 at FF. The script measured core_clk at the
 slices' registers at 577.7 to 830.1 ps (mean 673.8) and at the top's at
 645.4 to 946.9 ps (mean 757.3).
