@@ -300,3 +300,10 @@ mutants, lvs, crossings, macros, parasitics, corners and power. Open:
    fail hold/func/FF: -0.025393 ns, in_data[63] to in_data_q[63]_reg/D; 151 of 39300 endpoints miss
    fail slew/func/SS: 317 pins over; worst _286463_/A 0.1522 ns (at most 0.1)
    fail slew/func/TT: 31 pins over; worst clkbuf_macro_163402/A 0.1457 ns (at most 0.1)
+
+The same run was made again in full at commit e979c34 (signoff 1.6d, 47
+minutes, ``--record``): SIGNOFF FAIL with 26 checks passing, routing, DRC,
+IR drop, clocks, rtl and gatesim among them. Slack and electrical stay
+open with the figures above. Goals failed only on its pending row
+``irc_slice_revb:goals:eco_changed_share``, whose goal passes, and the row
+was removed; goals was not run again.

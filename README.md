@@ -94,8 +94,8 @@ Open, with their rows in [signoff/pending](signoff/pending):
 - Rev B of the slice is built by make on this rev A and routed with no
   router violation (every signal net routed again on the kept guides); the
   ECO check passes (1.51% of the cells changed, largest move 2.85 um). Its
-  sign-off run, ended before its DRC, routing and IR checks, reads setup
-  -85.7 ps at SS on `in_data` inputs whose port nets the new route
+  full sign-off run passes 26 checks (routing, DRC, IR, clocks among
+  them) and reads setup -85.7 ps at SS on `in_data` inputs whose port nets the new route
   lengthened, hold -25.4 ps at FF and 317 pins over 100 ps; its
   equivalence with rev A, frozen, LVS and clock-domain checks pass
   (runs/slice_trim.rst). The top's rev B repair session on the rebuilt
