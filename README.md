@@ -122,8 +122,8 @@ is this build (runs/slice_trim.rst, built at commit 7aa82f1, sign-off run
 with signoff 1.6d there); rev A of the top is its rebuild on this slice's
 views (runs/top_trunk.rst, built at commit 71c4eff, sign-off run at
 3c3933d). Rev B of the slice is routed on this rev A (runs/slice_trim.rst,
-commit 32f6c0a); its figures below are from its sign-off run at commit
-64155e4, ended before its last checks, and the ECO check. Rev B of the top
+commit 32f6c0a); its figures below are from its full sign-off run at commit
+e979c34 and the ECO check. Rev B of the top
 has no database: its repair session on the rebuilt top stopped at its
 buffer cap (runs/top_trunk.rst), and the figures in its column are that
 session's start on rev A's SPEF. Figures before routing rest on placement or
