@@ -118,14 +118,16 @@ $(SLICE)/stamps/route: $(SLICE)/5_global_route.odb FORCE
 $(SLICE)/5_route.odb: $(SLICE)/stamps/route
 	$(call TIMED,$(SLICE)/logs/5_route.log) $(OPENROAD) flow/irc_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_route.log | grep -E 'FLW|ERROR'
 
-# Fill and extraction, then the threshold trim of the input paths on the
-# extracted route, which rewrites the database and netlist in place
+# Fill and extraction, then the timing ECO on the extracted route (repair,
+# legalization, route of the changed nets), which writes the database,
+# netlist and parasitics again in place
 $(SLICE)/stamps/final: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl flow/irc_slice/trim.tcl flow/lib/revb.tcl $(CLOCK_LIB) $(SLICE_FUNC) $(SLICE_SHIFT))
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl flow/irc_slice/eco.tcl flow/lib/revb.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
 
 $(SLICE)/6_final.odb: $(SLICE)/stamps/final
 	$(call TIMED,$(SLICE)/logs/6_final.log) $(OPENROAD) flow/irc_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log | grep -E 'FLW|ERROR'
-	$(call TIMED,$(SLICE)/logs/6_trim.log) $(OPENROAD) flow/irc_slice/trim.tcl 2>&1 | tee $(SLICE)/logs/6_trim.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=repair $(call TIMED,$(SLICE)/logs/6_eco_repair.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_repair.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=route $(call TIMED,$(SLICE)/logs/6_eco_route.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_route.log | grep -E 'FLW|ERROR'
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 	$(call stream,irc_slice,$(SLICE),$(SLICE_LEFS),$(KIT_GDS))

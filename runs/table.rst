@@ -135,4 +135,7 @@ detailed routing.
    top_trunk               irc_top    rev B repair session on     -277.7     n/a       -84.8 (SS),  n/a         n/a          5,087
                                       this rev A, stopped at its  (start)              -70.1 (FF)
                                       buffer cap (RSZ-0060)                            at start
+   top_m7_capacity         irc_top    M7 counted at 8 tracks a    -179.4     -20,108   repaired     0           n/a          5,087
+                                      gcell over the slices                            at route
+                                      (trial); global route                            stage
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
