@@ -45,7 +45,9 @@ The top's Liberty is timed on the top's own SPEF with the slice's Liberty of
 the same corner and without drivers on its inputs, so that the driver of
 the chip is not counted twice. The slice's Liberty is timed on its SPEF,
 and the top of run record top_trunk was built and run through sign-off on
-the views of the slice of run record slice_trim.
+the views of the slice of run record slice_trim. The slice's views are now
+those of run record slice_eco, written after the slice's timing ECO with
+the same outline and pins; the top has not been timed on them.
 
 The SDC files are written by the timer from the project's constraints of
 each mode, with the clock tree propagated. The port budgets refer to the
@@ -434,7 +436,7 @@ slew buffers, so the top has no rev B database.
 =======================
 
 Neither level is signed off. The open items are listed below with their
-figures at SS unless a corner is named (run records slice_trim and
+figures at SS unless a corner is named (run records slice_eco and
 top_trunk). The slice's sign-off is open on slack and electrical with 26
 checks passing; its routing, DRC, LVS, IR, equivalence and clock checks
 pass. The top's routing, LVS and IR checks and its port-register skew pass
@@ -446,11 +448,10 @@ slice's own sign-off does.
    ===========================  ==========================================================
    Item                         Figures
    ===========================  ==========================================================
-   Slice setup and hold         Setup -34.0 ps (85 endpoints, lane paths) and output
-                                setup -17.3 ps at 18 out_data outputs. Hold SS -49.2 ps,
-                                TT -46.8 ps, FF -48.7 ps (118 endpoints), all at the
-                                in_data inputs
-   Slice slew                   One pin over 150 ps: 152.8 ps at the input of an SRAM's
+   Slice setup and hold         Setup -32.4 ps (50 endpoints), all at in_data inputs.
+                                Hold SS -13.3 ps (1 endpoint), TT -6.6 ps (2), FF
+                                -2.4 ps (4), at in_data inputs
+   Slice slew                   One pin over 150 ps: 158.8 ps at the input of an SRAM's
                                 clock buffer
    Top setup and hold           Setup -247.5 ps (800 endpoints, -45.4 ns), TT -65.3 ps,
                                 FF met, and output setup -108.5 ps at scan_out[1]. Hold
@@ -463,7 +464,8 @@ slice's own sign-off does.
                                 the router took round a south slice. Clock slew 147.8 ps
                                 at TT at 89 pins
    Chip-level IR drop           Not computed with the chip's bump grid
-   Rev B                        Slice routed (run record slice_trim): setup -87.3 ps at
+   Rev B                        Slice routed on the rev A before the ECO (run record
+                                slice_trim): setup -87.3 ps at
                                 in_data inputs, hold FF -24.1 ps and 317 pins over
                                 100 ps in the flow's report, 1.51% of the cells
                                 changed; top (run record top_trunk) repair stopped at

@@ -138,4 +138,13 @@ detailed routing.
    top_m7_capacity         irc_top    M7 counted at 8 tracks a    -179.4     -20,108   repaired     0           n/a          5,087
                                       gcell over the slices                            at route
                                       (trial); global route                            stage
+   slice_eco               irc_slice  timing ECO on the           +2.0       0         -60.6        n/a         n/a          22,022
+                                      extracted route: chain                           before,
+                                      swapped, repair; legalized                       +3.8 after
+   slice_eco               irc_slice  route of the changed nets   n/a        n/a       n/a          n/a         623 router   22,022
+                                      on rev A's wires (stalled,                                                (stalled)
+                                      dropped)
+   slice_eco               irc_slice  every signal net routed     -33.4      -517      -14.4        n/a         0 router     22,022
+                                      again; extracted
+   slice_eco               irc_slice  sign-off                    -32.4      -465      -13.3        n/a         0 markers    22,022
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
