@@ -14,6 +14,10 @@ STOP_AFTER  ?=
 PYTHON_EXE ?= python3
 
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+# A session at a pinned thread count: the placer, the resizer and the router
+# repeat exactly only at a fixed count, so each slice stage from placement on
+# runs at the count of the build that was signed off, whatever THREADS says
+OPENROAD_AT = openroad -exit -no_splash -threads $(1)
 # Wall time and peak memory of a stage, beside its log
 TIMED    = /usr/bin/time -v -o $(basename $(1)).time
 YOSYS    := yosys
@@ -72,6 +76,21 @@ endef
 # Slice
 # ============================================================================
 
+# Thread counts of the slice's stages: those of the signed-off rev A build
+# (runs/slice_trim.rst sections 3 and 4, runs/slice_eco.rst sections 3 and 4,
+# runs/slice_eco_trim.rst section 3) and of rev B's trim session
+# (runs/slice_eco_trim.rst). The routing passes need about 48 GB at 12.
+T_PLACE     := 4
+T_CTS       := 6
+T_GRT       := 7
+T_DRT       := 12
+T_FINAL     := 8
+T_ECO_FIX   := 4
+T_ECO_ROUTE := 12
+T_TRIM      := 8
+T_B_TRIM    := 6
+T_B_ROUTE   := 8
+
 SLICE_SETUP := flow/irc_slice/setup.tcl $(FLOW_LIB)
 SLICE_FUNC  := constraints/irc_slice.func.sdc
 SLICE_SHIFT := constraints/irc_slice.shift.sdc
@@ -97,26 +116,26 @@ $(SLICE)/stamps/place: $(SLICE)/2_floorplan.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/place.tcl $(SLICE_FUNC),STOP_AFTER=$(STOP_AFTER))
 
 $(SLICE)/3_place.odb: $(SLICE)/stamps/place
-	STOP_AFTER=$(STOP_AFTER) $(call TIMED,$(SLICE)/logs/3_place.log) $(OPENROAD) flow/irc_slice/place.tcl 2>&1 | tee $(SLICE)/logs/3_place.log | grep -E 'FLW|ERROR'
+	STOP_AFTER=$(STOP_AFTER) $(call TIMED,$(SLICE)/logs/3_place.log) $(call OPENROAD_AT,$(T_PLACE)) flow/irc_slice/place.tcl 2>&1 | tee $(SLICE)/logs/3_place.log | grep -E 'FLW|ERROR'
 	@if [ "$(STOP_AFTER)" = global_place ]; then cp $(SLICE)/3_global_place.odb $@; fi
 
 $(SLICE)/stamps/cts: $(SLICE)/3_place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) $(CLOCK_LIB) flow/irc_slice/clock.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
 
 $(SLICE)/4_cts.odb: $(SLICE)/stamps/cts
-	$(call TIMED,$(SLICE)/logs/4_cts.log) $(OPENROAD) flow/irc_slice/clock.tcl 2>&1 | tee $(SLICE)/logs/4_cts.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(SLICE)/logs/4_cts.log) $(call OPENROAD_AT,$(T_CTS)) flow/irc_slice/clock.tcl 2>&1 | tee $(SLICE)/logs/4_cts.log | grep -E 'FLW|ERROR'
 
 $(SLICE)/stamps/global_route: $(SLICE)/4_cts.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/route.tcl $(SLICE_FUNC))
 
 $(SLICE)/5_global_route.odb: $(SLICE)/stamps/global_route
-	$(call TIMED,$(SLICE)/logs/5_global_route.log) $(OPENROAD) flow/irc_slice/route.tcl 2>&1 | tee $(SLICE)/logs/5_global_route.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(SLICE)/logs/5_global_route.log) $(call OPENROAD_AT,$(T_GRT)) flow/irc_slice/route.tcl 2>&1 | tee $(SLICE)/logs/5_global_route.log | grep -E 'FLW|ERROR'
 
 $(SLICE)/stamps/route: $(SLICE)/5_global_route.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/detail_route.tcl)
 
 $(SLICE)/5_route.odb: $(SLICE)/stamps/route
-	$(call TIMED,$(SLICE)/logs/5_route.log) $(OPENROAD) flow/irc_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_route.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(SLICE)/logs/5_route.log) $(call OPENROAD_AT,$(T_DRT)) flow/irc_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_route.log | grep -E 'FLW|ERROR'
 
 # Fill and extraction, then the timing ECO on the extracted route (repair,
 # legalization, route of the changed nets), which writes the database,
@@ -126,12 +145,12 @@ $(SLICE)/stamps/final: $(SLICE)/5_route.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl flow/irc_slice/eco.tcl flow/lib/revb.tcl flow/lib/trim.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
 
 $(SLICE)/6_final.odb: $(SLICE)/stamps/final
-	$(call TIMED,$(SLICE)/logs/6_final.log) $(OPENROAD) flow/irc_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log | grep -E 'FLW|ERROR'
-	ECO_PHASE=repair $(call TIMED,$(SLICE)/logs/6_eco_repair.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_repair.log | grep -E 'FLW|ERROR'
-	ECO_PHASE=route $(call TIMED,$(SLICE)/logs/6_eco_route.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_route.log | grep -E 'FLW|ERROR'
-	ECO_PHASE=trim $(call TIMED,$(SLICE)/logs/6_eco_trim.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_trim.log | grep -E 'FLW|ERROR'
-	ECO_PHASE=finish $(call TIMED,$(SLICE)/logs/6_eco_finish.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_finish.log | grep -E 'FLW|ERROR'
-	ECO_PHASE=swap $(call TIMED,$(SLICE)/logs/6_eco_swap.log) $(OPENROAD) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_swap.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(SLICE)/logs/6_final.log) $(call OPENROAD_AT,$(T_FINAL)) flow/irc_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=repair $(call TIMED,$(SLICE)/logs/6_eco_repair.log) $(call OPENROAD_AT,$(T_ECO_FIX)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_repair.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=route $(call TIMED,$(SLICE)/logs/6_eco_route.log) $(call OPENROAD_AT,$(T_ECO_ROUTE)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_route.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=trim $(call TIMED,$(SLICE)/logs/6_eco_trim.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_trim.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=finish $(call TIMED,$(SLICE)/logs/6_eco_finish.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_finish.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=swap $(call TIMED,$(SLICE)/logs/6_eco_swap.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_swap.log | grep -E 'FLW|ERROR'
 
 $(SLICE)/6_final.gds: $(SLICE)/6_final.odb
 	$(call stream,irc_slice,$(SLICE),$(SLICE_LEFS),$(KIT_GDS))
@@ -359,14 +378,14 @@ $(SLICE_B)/stamps/trim: $(SLICE)/6_final.odb FORCE
 
 $(SLICE_B)/7_revb_trim_placed.odb: $(SLICE_B)/stamps/trim
 	@mkdir -p $(SLICE_B)/logs
-	ECO_PHASE=trim $(call TIMED,$(SLICE_B)/logs/7_revb_trim.log) $(OPENROAD) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_trim.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=trim $(call TIMED,$(SLICE_B)/logs/7_revb_trim.log) $(call OPENROAD_AT,$(T_B_TRIM)) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_trim.log | grep -E 'FLW|ERROR'
 
 $(SLICE_B)/7_revb_trim.odb: $(SLICE_B)/7_revb_trim_placed.odb
-	ECO_PHASE=route $(call TIMED,$(SLICE_B)/logs/7_revb_route.log) $(OPENROAD) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_route.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=route $(call TIMED,$(SLICE_B)/logs/7_revb_route.log) $(call OPENROAD_AT,$(T_B_ROUTE)) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_route.log | grep -E 'FLW|ERROR'
 
 $(SLICE_B)/6_final.odb: $(SLICE_B)/7_revb_trim.odb
-	ECO_PHASE=finish $(call TIMED,$(SLICE_B)/logs/7_revb_finish.log) $(OPENROAD) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_finish.log | grep -E 'FLW|ERROR'
-	ECO_PHASE=swap $(call TIMED,$(SLICE_B)/logs/7_revb_swap.log) $(OPENROAD) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_swap.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=finish $(call TIMED,$(SLICE_B)/logs/7_revb_finish.log) $(call OPENROAD_AT,$(T_B_ROUTE)) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_finish.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=swap $(call TIMED,$(SLICE_B)/logs/7_revb_swap.log) $(call OPENROAD_AT,$(T_B_ROUTE)) flow/irc_slice/revb.tcl 2>&1 | tee $(SLICE_B)/logs/7_revb_swap.log | grep -E 'FLW|ERROR'
 
 $(SLICE_B)/6_final.gds: $(SLICE_B)/6_final.odb
 	$(call stream,irc_slice,$(SLICE_B),$(SLICE_LEFS),$(KIT_GDS))
