@@ -84,3 +84,22 @@ A second reading of the plan and the requirements gave the cases below.
          lengths only gives a wrong SINR on other               144), carried in the slice word and         against a floating-point mean (numerics
          bandwidths                                             applied at the scaler                       runs)
    ====  ==========================================  =========  ==========================================  ==========================================
+
+3 Changes after RTL freeze
+==========================
+
+The RTL changes made after the freeze (``doc/specification.rst``, section 12)
+are listed below, each with the report that gave its reason.
+
+.. table:: Changes after RTL freeze
+
+   ====  ==========================================  =========  ==========================================  ==========================================
+   No.   Failing case                                Severity   Fix                                         Covered by
+   ====  ==========================================  =========  ==========================================  ==========================================
+   C1    Setup at the top's global route fails by    serious    The arbiter chooses the next queue one      Arbiter unit test (``irc_arb_tb``):
+         up to -268.4 ps at 281 endpoints from a                cycle ahead and registers it. The data      rotation with all four queues valid, a
+         queue's ``head_valid`` through the arbiter             select, the tag select and ``word_valid``   queue valid just after a take, a queue
+         and the select tree to the scaler's lane               come from registers, and ``head_valid``     reloaded after its own take, random
+         registers, and by -162.4 ps at its divider             ends at the arbiter (specification section  traffic with a reset. Every top bench run
+         registers (runs/top_trunk.rst, section 3)              3.5)
+   ====  ==========================================  =========  ==========================================  ==========================================

@@ -148,7 +148,8 @@ The units that the four slices share are listed below.
                                            the FIFO of its carrier, drops words of a
                                            disabled carrier's slot and counts them
    Output queue              irc_outq      One 64-word SRAM queue per slice
-   Arbiter                   irc_arb       Round-robin choice of the next queue
+   Arbiter                   irc_arb       Round-robin choice of the next queue, made
+                                           one cycle ahead (section 3.5)
    SINR and output scaler    irc_scale     Forms 1/g, w = x / g, the SINR and the output
                                            format with 4 multipliers
    Register port             irc_regs      reg_clk request and acknowledge port,
@@ -210,6 +211,45 @@ eight cycles old. A lane group may take tones from both buffer halves. The
 SCALE operations of a column run in the order 6, 7, 0 to 5, because ``y7`` is
 written by the last forward step.
 
+3.5 Output arbitration
+----------------------
+
+The arbiter passes the head words of the four output queues to the scaler in
+round-robin order. It chooses the queue of each transfer one cycle ahead and
+holds the choice in the registers listed below.
+
+.. table:: Arbiter registers
+
+   ============  ====  ==========================================================
+   Register      Bits  Content
+   ============  ====  ==========================================================
+   grant         2     Queue of this cycle's word. Selects ``head_data`` and the
+                       queue's tags, and gives ``word_carrier``
+   granted       1     The granted queue's head is valid. Drives ``word_valid``
+   previous      2     Last queue taken, 3 after reset
+   ============  ====  ==========================================================
+
+In every cycle the arbiter takes the queues whose head is valid, leaves out
+the queue being taken in that cycle, and registers the first of them in
+round-robin order after the last queue taken. A word is transferred when
+``granted`` is set and the scaler is ready, and the queue's head is then
+cleared. A head stays valid until it is taken, so the registered grant always
+points at a valid head. The first choice after a reset starts from queue 0.
+
+A head that becomes valid takes part in the choice made in that cycle, so its
+word can be transferred in the next cycle at the earliest. While the scaler is
+not ready, the choice is made again in every cycle, so a queue that becomes
+valid meanwhile takes its round-robin place. With several queues valid the
+transfers can follow in consecutive cycles, and a valid queue waits for at
+most three transfers of other queues. The scaler accepts at most one word
+every 4 cycles, so the cycle from a valid head to its transfer costs no
+throughput.
+
+Neither the data select nor ``word_valid`` depends on a queue's
+``head_valid`` in the same cycle. ``head_valid`` reaches only the arbiter's
+own registers, so the paths from the queues' head registers, which stand
+along the whole hub, end at the arbiter.
+
 4 Memories
 ==========
 
@@ -252,7 +292,7 @@ slice bench and the top bench.
    Factor (lane 0 only, stalls the solver)      112              112        112
    Solve: 576 columns x (28 + 8 + 28)           36,864           12,288     9,216
    Total                                        41,584           13,984     10,480     11,226 (slice bench)
-                                                                                       11,704 (top bench)
+                                                                                       11,717 (top bench)
    ===========================================  ===============  =========  =========  =====================
 
 The gain is accumulated by the lane's gain pair during the SCALE operations,
@@ -484,9 +524,10 @@ transition of 150 ps on data nets. The budgets at the ports are listed below.
 12 RTL freeze
 =============
 
-The RTL is frozen at commit cdbedc0, the last commit that changed ``rtl/``.
-From then on an RTL change needs a reason from a report, a review finding or
-a failing test. The outlines are fixed with it, as listed below.
+The RTL was frozen at commit cdbedc0. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and each such
+change is listed in ``doc/design_review.rst`` (section 3). The outlines are
+fixed with the freeze, as listed below.
 
 .. table:: Outlines at RTL freeze
 

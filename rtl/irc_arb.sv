@@ -25,30 +25,54 @@ module irc_arb (
 
     logic [1:0] previous;
     logic [1:0] grant;
+    logic       granted;
     logic       take;
+    logic [1:0] pointer;
+    logic [3:0] candidates;
+    logic [1:0] next_grant;
+
+    assign take = granted & word_ready;
+
+    // The next grant is chosen from the queues valid now, less the one being
+    // taken. A head stays valid until it is taken, so the registered grant
+    // always points at a valid head.
+    assign pointer = take ? grant : previous;
+    assign candidates = take ? head_valid & ~(4'b0001 << grant) : head_valid;
 
     always_comb begin
-        grant = previous;
-        for (int step = 3; step >= 0; step--) begin
-            if (head_valid[2'(previous + 2'(step) + 2'd1)]) begin
-                grant = 2'(previous + 2'(step) + 2'd1);
+        next_grant = pointer;
+        for (int step = 2; step >= 0; step--) begin
+            if (candidates[2'(pointer + 2'(step) + 2'd1)]) begin
+                next_grant = 2'(pointer + 2'(step) + 2'd1);
             end
         end
     end
 
-    assign word_valid = |head_valid;
-    assign take = word_valid & word_ready;
-    assign word_data = head_data[grant];
-    assign word_carrier = grant;
+    always_ff @(posedge clk) begin
+        grant <= next_grant;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             previous <= 2'd3;
-        end else if (take) begin
-            previous <= grant;
+            granted <= 1'b0;
+        end else begin
+            if (take) begin
+                previous <= grant;
+            end
+            granted <= |candidates;
         end
     end
 
+    always_ff @(posedge clk) begin
+        if (!rst && granted) begin
+            assert (head_valid[grant]);
+        end
+    end
+
+    assign word_valid = granted;
+    assign word_data = head_data[grant];
+    assign word_carrier = grant;
     assign head_take = take ? (4'b0001 << grant) : 4'b0000;
 
     // ------------------------------------------------------------------------

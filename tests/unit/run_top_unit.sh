@@ -92,6 +92,10 @@ bench irc_regs_tb "${cases}/top_regs.txt" "1 2 3 4 5 6" \
 bench irc_dist_tb "${cases}/top_dist.txt" "1 2 3" \
     "${root}/tests/unit/irc_dist_tb.sv" "${rtl}/irc_dist.sv" "${rtl}/irc_dist_fifo.sv" "${rtl}/irc_clock_gate.sv"
 
+# Directed, so it reads no case file
+bench irc_arb_tb none "1 2 3 4" \
+    "${root}/tests/unit/irc_arb_tb.sv" "${rtl}/irc_arb.sv"
+
 echo "${passed} passed, ${failed} failed"
 if [ "${failed}" -ne 0 ] || [ "${passed}" -eq 0 ]; then
     exit 1
