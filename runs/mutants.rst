@@ -60,9 +60,10 @@ are those of ``tests/unit/run_unit.sh``.
                                                 column c reads only L(c+1, c), and
                                                 factor word 1 waits for L(2, 1), which
                                                 comes after L(6, 0) (706 s)
-   top 95    irc_solve         452   remains    reason 3.5; tests/proofs/
-                                                solve_group_first undecided after
-                                                1,200 s
+   top 95    irc_solve         452   proved     tests/proofs/solve_group_first:
+                                                the issue never differs, with the
+                                                solver's own invariants proved beside
+                                                it (333 s, section 3.5)
    top 102   irc_ldl           393   killed     irc_ldl_tb fails: 161 errors, the
                                                 random grants let op_neg change between
                                                 an operation's load and its grant
@@ -78,11 +79,11 @@ the floor lies below it.
 3 Mutants that remain
 =====================
 
-The five below change signals inside the slice that no output uses, by
-reading of the RTL. For four of them a proof would need more than one
+The four below change signals inside the slice that no output uses, by
+reading of the RTL. A proof of any of them would need more than one
 module (the sequencer with the units that it serves), which is beyond the
-proof above on a design of this size. The solver's proof is local but
-stays undecided, and it stays in ``tests/proofs`` as a failing check.
+proofs above on a design of this size. The solver's mutant (section 3.5)
+is now proved.
 
 3.1 Buffer A always enabled (slice 31)
 --------------------------------------
@@ -146,7 +147,25 @@ give, and each was then excluded by an assumption in the checker.
    4     and 1 to 273 RBs at a start                 undecided after 900 s
    5     and the load count as a second assertion    undecided after 1,200 s,
                                                      frame 95
+   6     and the solver's invariants in a third      PASS in 333 s
+         assertion, over the checker's own flops
    ====  ==========================================  ==========================
+
+Run 6 holds the second assertion of run 5 and adds a third. The pdr engine
+proves each assertion as a property of its own, and its clauses are over
+flip-flops, where an order between two 14-bit counters has no short form
+(it could not prove ``x <= c`` on two such counters in 120 s, and did in
+4 s once a flop held the highest bit in which they differ). The third
+assertion is one conjunction of invariants of the solver's state: the slot
+word count and the RBs left, an idle solver holding no subband, cache read
+or load in flight, the load and read pointers within the group's 16-word
+block or the next, the final columns within the group's step of four, and
+the order of the load, fill and read pointers and of the group base and the
+subband end. The checker's own flops, loaded from the counters' next
+values, hold each counter's block, the highest differing bit of each
+ordered pair and the carries of a sum. A copy of the checker whose mutant
+never waits on the first step fails at step 15 on the issue assertion, so
+the added invariants do not hide a difference.
 
 4 Mutant check
 ==============

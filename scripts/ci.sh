@@ -41,9 +41,9 @@ step bench_selftest env BUILD_JOBS="$THREADS" bash tb/run_bench.sh selftest &
 
 # Proofs for surviving mutants, and one mutant that must be found. The LDL
 # proof takes 600 to 700 s alone and ran past its 1,500 s budget beside a
-# detailed route, and the solver's is undecided after 1,200 s
-# (runs/mutants.rst): both run in make signoff, not here.
-step mutant_proofs         python3 scripts/mutant_proof.py tests/proofs/cov_tag_valid.txt &
+# detailed route, so it runs in make signoff, not here; the solver's takes
+# about 6 minutes (runs/mutants.rst)
+step mutant_proofs         python3 scripts/mutant_proof.py tests/proofs/cov_tag_valid.txt tests/proofs/solve_group_first.txt &
 step mutant_proof_selftest python3 scripts/mutant_proof.py --selftest tests/cases/proof_*.txt &
 
 wait
