@@ -184,6 +184,11 @@ abstract-slice:  $(SLICE)/irc_slice.lef
 # ============================================================================
 
 TOP_SETUP := flow/irc_top/setup.tcl $(FLOW_LIB)
+
+# Thread counts of the top's stages, pinned as the slice's are; the
+# detailed route took 17.5 GB at 12 (runs/top_trunk.rst)
+T_TOP       := 8
+T_TOP_DRT   := 12
 TOP_FUNC  := constraints/irc_top.func.sdc
 TOP_SHIFT := constraints/irc_top.shift.sdc
 
@@ -202,37 +207,37 @@ $(TOP)/stamps/floorplan: $(TOP)/1_synth.v $(SLICE)/irc_slice.lef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(wildcard $(SLICE)/irc_slice_*.lib) $(TOP_SETUP) flow/irc_top/floorplan.tcl $(TOP_FUNC))
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
-	$(call TIMED,$(TOP)/logs/2_floorplan.log) $(OPENROAD) flow/irc_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(TOP)/logs/2_floorplan.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/place.tcl $(TOP_FUNC))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
-	$(call TIMED,$(TOP)/logs/3_place.log) $(OPENROAD) flow/irc_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(TOP)/logs/3_place.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) $(CLOCK_LIB) flow/irc_top/clock.tcl flow/irc_top/restitch.tcl flow/irc_top/trunk.tcl $(TOP_FUNC) $(TOP_SHIFT))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
-	$(call TIMED,$(TOP)/logs/4_cts.log) $(OPENROAD) flow/irc_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(TOP)/logs/4_cts.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/global_route: $(TOP)/4_cts.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/route.tcl $(TOP_FUNC))
 
 $(TOP)/5_global_route.odb: $(TOP)/stamps/global_route
-	$(call TIMED,$(TOP)/logs/5_global_route.log) $(OPENROAD) flow/irc_top/route.tcl 2>&1 | tee $(TOP)/logs/5_global_route.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(TOP)/logs/5_global_route.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/route.tcl 2>&1 | tee $(TOP)/logs/5_global_route.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/route: $(TOP)/5_global_route.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/detail_route.tcl)
 
 $(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(call TIMED,$(TOP)/logs/5_route.log) $(OPENROAD) flow/irc_top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(TOP)/logs/5_route.log) $(call OPENROAD_AT,$(T_TOP_DRT)) flow/irc_top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl $(TOP_FUNC))
 
 $(TOP)/6_final.odb: $(TOP)/stamps/final
-	$(call TIMED,$(TOP)/logs/6_final.log) $(OPENROAD) flow/irc_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep -E 'FLW|ERROR'
+	$(call TIMED,$(TOP)/logs/6_final.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep -E 'FLW|ERROR'
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(call stream,irc_top,$(TOP),$(SLICE_LEFS) $(SLICE)/irc_slice.lef,$(KIT_GDS) $(SLICE)/6_final.gds)
@@ -406,10 +411,10 @@ $(TOP_B)/stamps/repair: $(TOP)/6_final.odb $(SLICE_B)/irc_slice.lef FORCE
 
 $(TOP_B)/7_revb_repair.odb: $(TOP_B)/stamps/repair
 	@mkdir -p $(TOP_B)/logs
-	ECO_PHASE=repair $(OPENROAD) flow/irc_top/revb.tcl 2>&1 | tee $(TOP_B)/logs/7_revb_repair.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=repair $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/revb.tcl 2>&1 | tee $(TOP_B)/logs/7_revb_repair.log | grep -E 'FLW|ERROR'
 
 $(TOP_B)/6_final.odb: $(TOP_B)/7_revb_repair.odb
-	ECO_PHASE=route $(OPENROAD) flow/irc_top/revb.tcl 2>&1 | tee $(TOP_B)/logs/7_revb_route.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=route $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/revb.tcl 2>&1 | tee $(TOP_B)/logs/7_revb_route.log | grep -E 'FLW|ERROR'
 
 $(TOP_B)/6_final.gds: $(TOP_B)/6_final.odb $(SLICE_B)/6_final.gds
 	$(call stream,irc_top,$(TOP_B),$(SLICE_LEFS) $(SLICE_B)/irc_slice.lef,$(KIT_GDS) $(SLICE_B)/6_final.gds)

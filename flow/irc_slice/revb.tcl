@@ -73,11 +73,16 @@ switch -- $phase {
         # within a footprint) and hold buffers for what is left. The
         # resizer reads the design-wide 150 ps and not the SDC's 100 ps on
         # data nets, so its target is brought to 97.5 ps by a margin.
+        # Scenes after each step, since hold at FF fell from -2.7 to
+        # -15.8 ps between the swaps and legalization in the first session
         set merged [remove_chain_buffers 3.0 3.0]
         repair_design -slew_margin 35 -match_cell_footprint
+        report_scenes trim_slew $report_dir
         repair_timing -hold -hold_margin 1.0 -max_buffer_percent 0.5 -skip_pin_swap -skip_gate_cloning
+        report_scenes trim_hold $report_dir
         incr kept [trim_flavours max 3.0 3.0]
         incr kept [trim_flavours min 2.0 3.0]
+        report_scenes trim_reswapped $report_dir
         # The slew repair resizes some buffers to a wider master even with
         # -match_cell_footprint (the kit's Liberty has no footprints), so
         # resized cells are legalized too, within 2 um, and keep their old
