@@ -52,6 +52,34 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 40
 log_step clock_tree_synthesis
 
+# A queue's gated head-register branch spans 318 to 767 um, and the tree
+# builder drove it with BUFx8 nets of up to 100 um, 147.8 ps of slew at TT
+# against 60 (runs/top_trunk.rst). As in the slice, wide tree nets are split
+# and tree buffers sized up for a sink slew of 50 ps at SS: on one trial
+# tree the worst register clock pin at TT went from 305.4 to 94.1 ps with
+# the split (runs/top_hub.rst). The copies hang on their driver's input
+# net, which on that tree then reached 270 um with 11 loads and gave the
+# copies' inputs 482.5 ps at global route, so the split runs again on the
+# nets that it widened, up to three rounds. A driver can be split again in
+# a later round, so each round's copies and nets take the round's number.
+for {set round 1} {$round <= 3} {incr round} {
+    if {[split_wide_clock_nets 6 120] == 0} break
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_split\d+$} [$inst getName]]} {
+            $inst rename [$inst getName]_r$round
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {_split\d+_net$} [$net getName]]} {
+            $net rename [$net getName]_r$round
+        }
+    }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+size_clock_buffers 50 6
+log_step size_clock_buffers
+
 # Every branch, then every leaf, is delayed to the latest of them or to the
 # slices' registers, whichever is later, and the slices' pins to that less
 # their own insertion delay: the slice's registers' mean at SS on its final

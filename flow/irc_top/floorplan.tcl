@@ -232,10 +232,32 @@ proc pins_along {names layer x0 y0 x1 y1} {
     }
 }
 
+# Chain ports of a slice stand on the die edge nearest the slice's own scan
+# pins, which lie 131 um along its south edge. In func mode they keep the
+# estimator's port budgets, and from the south edge's control range the
+# north slices' chains missed them: scan_in[2] to u_slice1 by 247.5 ps and
+# scan_out[1] from u_slice0 by 108.5 ps at sign-off (runs/top_trunk.rst),
+# over a south slice where no repeater can stand. u_slice0's go to the west
+# edge and u_slice1's to the notch's west edge, both in the channel between
+# the slice rows, and u_slice2's to the west edge just below its corner.
+set north_chain_y0 [expr {$slice_y1 - $slice_channel + 1.0}]
+set north_chain_y1 [expr {$slice_y1 - 1.0}]
+set chains_west_north {scan_in[0] scan_in[1] scan_out[0] scan_out[1]}
+set chains_notch      {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}
+set chains_west_south {scan_in[4] scan_in[5] scan_out[4] scan_out[5]}
+set slice_chains [concat $chains_west_north $chains_notch $chains_west_south]
+
 set register_port [ports_matching {reg_*}]
 set outputs       [ports_matching {out_*}]
-set control       [ports_matching {core_* scan_*}]
-set_io_pin_constraint -pin_names $register_port -region left:[format %.3f $core_margin]-[format %.3f $notch_y]
+set control {}
+foreach name [ports_matching {core_* scan_*}] {
+    if {$name ni $slice_chains} {
+        lappend control $name
+    }
+}
+set_io_pin_constraint -pin_names $register_port -region left:[format %.3f $core_margin]-[format %.3f [expr {$notch_y - 8.0}]]
+set_io_pin_constraint -pin_names $chains_west_south -region left:[format %.3f [expr {$notch_y - 6.0}]]-[format %.3f [expr {$notch_y - 1.0}]]
+set_io_pin_constraint -pin_names $chains_west_north -region left:[format %.3f $north_chain_y0]-[format %.3f $north_chain_y1]
 set_io_pin_constraint -pin_names $outputs       -region bottom:[format %.3f $core_margin]-[format %.3f [expr {0.8 * $west_width}]]
 set_io_pin_constraint -pin_names $control       -region bottom:[format %.3f [expr {0.8 * $west_width}]]-[format %.3f [expr {$notch_x - 2.0}]]
 set_io_pin_constraint -group -order -pin_names $outputs
@@ -249,6 +271,7 @@ set input_control [ports_matching {in_valid in_ready* in_carrier* in_kind in_las
 # distributor's input registers stay near the hub and its clock tree
 pins_along $input_data    M4 $notch_x [expr {$notch_y + 2.0}] $notch_x [expr {$notch_y + 2.0 + $input_span}]
 pins_along $input_control M5 [expr {$notch_x + 2.0}] $notch_y [expr {$notch_x + 40.0}] $notch_y
+pins_along $chains_notch  M4 $notch_x $north_chain_y0 $notch_x $north_chain_y1
 
 # ============================================================================
 # Power grid

@@ -92,13 +92,27 @@ proc restitch_by_arrival {clock scan_in scan_out bin_ps band_um} {
         utl::error FLW 73 "no scan flop on $clock"
     }
 
-    # Latest bin first; bands alternate direction inside a bin
+    # Latest bin first; bands alternate direction inside a bin. The first
+    # band runs from the end nearest the scan input pin, since in func mode
+    # the pin keeps the estimator's input budget: from the far end, the path
+    # to the first register missed it by 243.1 ps at the tree stage.
+    set pin_box [[$block findBTerm $scan_in] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set bins [lsort -integer -decreasing -unique [lmap f $flops {lindex $f 0}]]
     set ordered {}
-    foreach bin [lsort -integer -decreasing -unique [lmap f $flops {lindex $f 0}]] {
+    foreach bin $bins {
         set members [lsearch -all -inline -integer -index 0 $flops $bin]
-        foreach row [lsort -integer -unique [lmap f $members {lindex $f 1}]] {
+        set rows [lsort -integer -unique [lmap f $members {lindex $f 1}]]
+        set flip 0
+        if {$bin == [lindex $bins 0]} {
+            set first_row [lsearch -all -inline -integer -index 1 $members [lindex $rows 0]]
+            set xs [lmap f $first_row {lindex $f 2}]
+            set nearer_high [expr {abs([tcl::mathfunc::max {*}$xs] - $pin_x) < abs([tcl::mathfunc::min {*}$xs] - $pin_x)}]
+            set flip [expr {([lindex $rows 0] % 2) != $nearer_high}]
+        }
+        foreach row $rows {
             set in_row [lsearch -all -inline -integer -index 1 $members $row]
-            set order [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+            set order [expr {($row + $flip) % 2 ? "-decreasing" : "-increasing"}]
             foreach entry [lsort -integer $order -index 2 $in_row] {
                 lappend ordered [lindex $entry 3]
             }
