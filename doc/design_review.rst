@@ -102,4 +102,11 @@ are listed below, each with the report that gave its reason.
          and the select tree to the scaler's lane               come from registers, and ``head_valid``     reloaded after its own take, random
          registers, and by -162.4 ps at its divider             ends at the arbiter (specification section  traffic with a reset. Every top bench run
          registers (runs/top_trunk.rst, section 3)              3.5)
+   C2    Setup at the top's global route fails by    serious    The selected word loads only the divisor    Scaler unit test (``irc_scale_tb``):
+         -117.9 ps from the arbiter's grant to the              register. The first divide step, whose      bit-exact against the model at full rate
+         scaler's ``divisor_triple`` registers,                 remainder is a constant, takes three times  and with stalls, and each divider restarts
+         because a 14-bit adder forms the triple                the divisor from an adder on that register  in the cycle after its last step. Every
+         from the queue word in the cycle in which              and loads the triple for the six steps      top bench run
+         the word arrives over the hub                          after it. Quotients, outputs and their
+         (runs/top_hub.rst, section 3)                          cycles are unchanged
    ====  ==========================================  =========  ==========================================  ==========================================

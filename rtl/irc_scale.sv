@@ -114,10 +114,13 @@ module irc_scale (
     for (genvar divider = 0; divider < 2; divider++) begin : g_divider
         logic        start;
         logic        start_clk;
+        logic        first;
+        logic        triple_clk;
         logic        busy;
         logic [2:0]  step;
         logic [1:0]  lane;
         logic [11:0] divisor;
+        logic [13:0] divisor_sum;
         logic [13:0] divisor_triple;
         logic [11:0] remainder;
         logic [10:0] quotient;
@@ -134,17 +137,38 @@ module irc_scale (
 
         always_ff @(posedge start_clk) begin
             divisor <= in_word[242:231];
-            divisor_triple <= {1'b0, in_word[242:231], 1'b0} + {2'b00, in_word[242:231]};
         end
 
-        assign next_step = radix4_step(remainder, divisor, divisor_triple);
+        // The selected word reaches only the divisor register. The first
+        // step's remainder is a constant, so that step takes 3 g straight
+        // from the adder on the divisor register and loads the triple for
+        // the six steps after it.
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                first <= 1'b0;
+            end else begin
+                first <= start;
+            end
+        end
+
+        assign divisor_sum = {1'b0, divisor, 1'b0} + {2'b00, divisor};
+
+        irc_clock_gate u_gate_triple (
+            .clk         (clk),
+            .enable      (first | rst),
+            .test_enable (scan_en),
+            .gated_clk   (triple_clk)
+        );
+
+        always_ff @(posedge triple_clk) begin
+            divisor_triple <= divisor_sum;
+        end
+
+        assign next_step = first ? radix4_step(REMAINDER_START, divisor, divisor_sum)
+                                 : radix4_step(remainder, divisor, divisor_triple);
 
         always_ff @(posedge clk) begin
-            if (start) begin
-                remainder <= REMAINDER_START;
-            end else begin
-                remainder <= next_step[11:0];
-            end
+            remainder <= next_step[11:0];
             quotient <= {quotient[8:0], next_step[13:12]};
         end
 

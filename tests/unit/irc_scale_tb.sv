@@ -130,6 +130,22 @@ module irc_scale_tb;
         end
     end
 
+    // Words go to the two dividers in turn. A word taken 8 cycles after the
+    // word two before it restarts a divider in the cycle after its last step.
+    int capture_cycle [2] = '{-100, -100};
+    int captures = 0;
+    int restarts = 0;
+
+    always @(posedge clk) begin
+        if (in_valid && in_ready) begin
+            if (cycle - capture_cycle[captures % 2] == 8) begin
+                restarts++;
+            end
+            capture_cycle[captures % 2] <= cycle;
+            captures++;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Driver
     // ------------------------------------------------------------------------
@@ -207,6 +223,10 @@ module irc_scale_tb;
         run_pass(0);
         if (slow_beats != 0) begin
             $display("ERROR %0d output beats came later than 4 cycles after the previous one", slow_beats);
+            errors++;
+        end
+        if (restarts < case_count / 2) begin
+            $display("ERROR only %0d of %0d words restarted a divider at once", restarts, case_count);
             errors++;
         end
         run_pass(1);
