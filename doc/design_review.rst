@@ -109,4 +109,11 @@ are listed below, each with the report that gave its reason.
          from the queue word in the cycle in which              and loads the triple for the six steps      top bench run
          the word arrives over the hub                          after it. Quotients, outputs and their
          (runs/top_hub.rst, section 3)                          cycles are unchanged
+   C3    Setup at the top's global route fails by    serious    A second register, which drives only the    Distributor unit test (``irc_dist_tb``):
+         -96.4 ps from a carrier's ``drop_pending``             counter, takes the drop, so the wire and    each counter against the words transferred
+         register to the DROPPED counters, because              the increment each have a cycle. A dropped  three edges before, in every cycle, and a
+         the enable crosses the hub from the                    word is counted three cycles after its      core reset with drops in flight. Top bench
+         distributor and enters the 32-bit                      transfer instead of two, and the read       enable, registers and reset runs
+         increment in the same cycle                            bounds of ``doc/interface.rst`` section 5
+         (runs/top_hub.rst, section 3)                          still hold
    ====  ==========================================  =========  ==========================================  ==========================================

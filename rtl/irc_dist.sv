@@ -84,6 +84,7 @@ module irc_dist (
         logic                  send_valid;
         logic [257:0]          send;
         logic                  drop_pending;
+        logic                  drop_seen;
         logic [31:0]           drop_count;
 
         assign accepted = word_valid & ready_seen[carrier] & (word_carrier == carrier);
@@ -113,14 +114,19 @@ module irc_dist (
             end
         end
 
-        // The drop is counted a cycle later to keep the slot decision out of the incrementer
+        // The drop is counted two cycles after the slot decision. The first
+        // register keeps the decision out of the incrementer, and the second
+        // drives only the counter, so the wire from the distributor to the
+        // counter gets a cycle of its own.
         always_ff @(posedge clk) begin
             if (rst) begin
                 drop_pending <= 1'b0;
+                drop_seen <= 1'b0;
                 drop_count <= 32'd0;
             end else begin
                 drop_pending <= accepted & !keep;
-                if (drop_pending) begin
+                drop_seen <= drop_pending;
+                if (drop_seen) begin
                     drop_count <= drop_count + 32'd1;
                 end
             end

@@ -233,6 +233,107 @@ module irc_dist_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Drop count timing
+    // ------------------------------------------------------------------------
+
+    // Every dropped word reaches its counter exactly DROP_EDGES clock edges
+    // after the edge that transfers it.
+    localparam int DROP_EDGES = 3;
+
+    logic timing_check = 1'b0;
+    int   drops_sent [4] = '{0, 0, 0, 0};
+    int   drops_before [4][DROP_EDGES];
+
+    always @(posedge clk) begin
+        if (timing_check) begin
+            for (int carrier = 0; carrier < 4; carrier++) begin
+                if (dropped[carrier] != 32'(drops_before[carrier][DROP_EDGES - 1])) begin
+                    fail($sformatf("carrier %0d: dropped %0d, expected %0d", carrier, dropped[carrier],
+                                   drops_before[carrier][DROP_EDGES - 1]));
+                end
+                for (int edge_index = DROP_EDGES - 1; edge_index > 0; edge_index--) begin
+                    drops_before[carrier][edge_index] = drops_before[carrier][edge_index - 1];
+                end
+                drops_before[carrier][0] = drops_sent[carrier];
+                if (in_valid && in_ready[carrier] && in_carrier == 2'(carrier)) begin
+                    drops_sent[carrier]++;
+                end
+            end
+        end
+    end
+
+    task automatic clear_drop_timing();
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            drops_sent[carrier] = 0;
+            for (int edge_index = 0; edge_index < DROP_EDGES; edge_index++) begin
+                drops_before[carrier][edge_index] = 0;
+            end
+        end
+    endtask
+
+    // Core reset in the order of irc_reset: the port clears one cycle before
+    // the logic and releases one cycle after it
+    task automatic core_reset();
+        @(negedge clk);
+        port_clear = 1'b1;
+        @(negedge clk);
+        rst = 1'b1;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+        @(negedge clk);
+        port_clear = 1'b0;
+    endtask
+
+    // Words of disabled slots at random, with a word offered in most cycles
+    task automatic send_drops(input int cycles);
+        for (int count = 0; count < cycles; count++) begin
+            @(negedge clk);
+            in_valid = ($urandom % 8) != 0;
+            in_carrier = 2'($urandom);
+            in_kind = 1'($urandom);
+            in_last = ($urandom % 16) == 0;
+            in_data = {8{$urandom}};
+        end
+        @(negedge clk);
+        in_valid = 1'b0;
+    endtask
+
+    task automatic test_drop_timing();
+        core_reset();
+        carrier_enable = 4'b0000;
+        clear_drop_timing();
+        timing_check = 1'b1;
+        send_drops(400);
+
+        // Reset with drops in flight, and no word offered once the port
+        // releases, then count again from zero
+        fork
+            send_drops(8);
+            begin
+                repeat (2) @(negedge clk);
+                timing_check = 1'b0;
+                core_reset();
+            end
+        join
+        wait_quiet();
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            if (dropped[carrier] != 32'd0) begin
+                fail($sformatf("carrier %0d: dropped %0d after the core reset", carrier, dropped[carrier]));
+            end
+        end
+        clear_drop_timing();
+        timing_check = 1'b1;
+        send_drops(400);
+        repeat (DROP_EDGES + 2) @(negedge clk);
+        timing_check = 1'b0;
+        for (int carrier = 0; carrier < 4; carrier++) begin
+            if (dropped[carrier] != 32'(drops_sent[carrier]) || drops_sent[carrier] == 0) begin
+                fail($sformatf("carrier %0d: dropped %0d of %0d words", carrier, dropped[carrier], drops_sent[carrier]));
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
 
@@ -303,6 +404,8 @@ module irc_dist_tb;
         if (stalls != 0) begin
             fail($sformatf("%0d stall cycles in full-rate phases", stalls));
         end
+
+        test_drop_timing();
 
         if (errors == 0) begin
             $display("PASS irc_dist_tb: %0d phases, %0d words delivered in %0d cycles", phases, delivered, cycle);
