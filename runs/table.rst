@@ -155,4 +155,17 @@ detailed routing.
    slice_eco_trim          irc_slice  flavour and leaf swaps on   +3.0       0         +2.0 (FF)    n/a         0 router     22,022
                                       the extraction (session)
    slice_eco_trim          irc_slice  sign-off: SIGNOFF PASS      +2.5       0         +0.4 (FF)    n/a         0 markers    22,022
+   top_hub (trial 1)       irc_top    registered grant, M7        -210.1     -1,864    repaired     0           n/a          n/a
+                                      count, tree split; global                        at route
+                                      route on stand-in views                          stage
+   top_hub (trial 3)       irc_top    and chain ports by their    -117.9     -17,135   -34.9 after  3           n/a          n/a
+                                      slice, split in rounds;                          repair
+                                      global route
+   top_hub (trial 4)       irc_top    and divisor triple, drop    -71.7      -5,039    -20.3 after  0           n/a          n/a
+                                      counters registered;                             repair
+                                      global route
+   slice_repeat            irc_slice  rebuilt from an empty       -38.4      -3,878    5,048 +      0           0 router     22,022
+                                      folder; global route and                         1,068 buf.               after 4
+                                      detailed route, same as                                                   passes
+                                      slice_trim
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

@@ -56,28 +56,32 @@ synthesized again with the registered grant (28,356 cells, against 28,372).
 - Trial 3: as trial 2, with the tree split in rounds (8 threads). Its
   placement equals trial 2's in every figure, so the placer gives the same
   result at 4 and at 8 threads.
+- Trial 4: as trial 3, with the scaler's divisor triple formed from the
+  divisor register and the dropped-word counters' enable registered
+  (design review C2 and C3; 28,552 cells at synthesis), 4 threads.
 
 WNS and TNS in ps at SS, functional mode. The record's column is the
 build of runs/top_trunk.rst and runs/top_m7_capacity.rst.
 
 .. table:: Top stages, trials against the last build
 
-   ==========================  ==================  ==================  ==================  ==================
-   Stage                       top_trunk           Trial 1             Trial 2             Trial 3
-   ==========================  ==================  ==================  ==================  ==================
-   Placement                   -243.0 / -28,873    -425.6 / -1,768     -74.0 / -3,131      -74.0 / -3,131
-   Tree, repaired              -296.7 / -55,790    -401.8 / -3,079     -74.4 / -1,702      -72.3 / -1,527
-   Route stage repair          -269.9 / -52,331    -257.7 / -1,379     -49.3 / -516        -49.3 / -705
-   Global route                -218.3 / -32,839    -210.1 / -1,864     -103.7 / -22,210    -117.9 / -17,135
-   Overflow                    1                   0                   2                   3
-   Wirelength (um)             1,409,653           1,259,493           1,400,564           1,392,751
-   Hold buffers                8,518               8,649               6,921               6,469
-   Pins over 150 ps            968 (950 ps)        244 (347.4 ps)      198 (482.5 ps)      173 (298.7 ps)
-   Hold at global route        n/a                 -12.8               -32.4               -34.9
-   ==========================  ==================  ==================  ==================  ==================
+   ==========================  ================  ================  ================  ================  ================
+   Stage                       top_trunk         Trial 1           Trial 2           Trial 3           Trial 4
+   ==========================  ================  ================  ================  ================  ================
+   Placement                   -243.0 / -28,873  -425.6 / -1,768   -74.0 / -3,131    -74.0 / -3,131    -172.6 / -10,350
+   Tree, repaired              -296.7 / -55,790  -401.8 / -3,079   -74.4 / -1,702    -72.3 / -1,527    -214.5 / -18,787
+   Route stage repair          -269.9 / -52,331  -257.7 / -1,379   -49.3 / -516      -49.3 / -705      -170.3 / -10,159
+   Global route                -218.3 / -32,839  -210.1 / -1,864   -103.7 / -22,210  -117.9 / -17,135  -71.7 / -5,039
+   Overflow                    1                 0                 2                 3                 0
+   Wirelength (um)             1,409,653         1,259,493         1,400,564         1,392,751         1,321,307
+   Hold buffers                8,518             8,649             6,921             6,469             8,852
+   Pins over 150 ps            968 (950 ps)      244 (347.4 ps)    198 (482.5 ps)    173 (298.7 ps)    169 (371.0 ps)
+   Hold at global route        n/a               -12.8             -32.4             -34.9             -20.3
+   ==========================  ================  ================  ================  ================  ================
 
 Trial 3 took 6.2, 7.9 and 10.1 minutes for placement, tree and route
-stage at 8 threads, with 4.6 GB at peak.
+stage at 8 threads, with 4.6 GB at peak; trial 4 took 13.7, 15.3 and
+19.7 minutes at 4 threads beside the slice's detailed route.
 
 3. What the trials show
 =======================
@@ -119,6 +123,30 @@ The distributor's input word register (``write_data``) feeds the entries
 of all four carriers' FIFOs along the hub, and the dropped-word counters
 carry over 32 bits in one cycle.
 
+The two classes at the top of that list were then taken out of their
+cycle (design review C2 and C3), and trial 4 was built with them. Its
+placement came out worse (-172.6 ps, the grant's select tree into the
+scaler's lane registers with a 235.5 ps wire at 710.9 ps of slew), but its
+global route read -71.7 ps (TNS -5,039 ps) with no overflow, and neither
+the divisor triple nor a dropped-word counter is on its worst list. What
+is left there lies inside the scaler and at its inputs:
+
+.. code-block:: text
+
+   -71.7  u_scale.g_multiplier[].value[] -> u_scale.product_low[]
+   -71.2  u_scale.product_high[] / product_low[] -> u_scale.g_buffer[].weights[]
+   -70.9  u_scale.operand_q[] -> u_scale.product_low[]
+   -64.2  u_scale.tones[] -> u_scale.gain_low[]
+          g_queue[].u_outq.head_data[] -> u_scale.g_lane[].x[]
+
+The trials move by 50 to 100 ps at placement and at global route with
+changes that touch a few nets (the chain ports) or a few hundred cells
+(C2 and C3), because nothing holds the hub's datapath in place: the queue
+words, the arbiter's select and the scaler land where global placement
+puts them. A region for the arbiter's multiplexers and the scaler between
+the queues, or the queue words registered before the multiplexer, is the
+next change to try.
+
 4. Tree
 =======
 
@@ -149,6 +177,7 @@ over 60 ps are queue SRAM clock pins (94.1 ps at
 No trial was routed in detail, extracted or signed off, and the views were
 not the final slice's. The M7 count still waits for a detailed route that
 shows the hub's M7 carrying its guides (runs/top_m7_capacity.rst). The
-classes of section 3 were not fixed. Hold was repaired at the route stage
+scaler's classes and the distributor's FIFO fan-out of section 3 were not
+fixed. Hold was repaired at the route stage
 as before, and its figure at global route (-34.9 ps in trial 3) was not
 read by path.

@@ -34,16 +34,25 @@ PASS signs a level off (see Tools).
 
 Rev A of the slice `irc_slice` is signed off: `signoff run
 signoff/irc_slice.toml` gives SIGNOFF PASS (signoff 1.6d, runs/slice_eco_trim.rst).
-The top and rev B of both levels are not signed off. The RTL is frozen at
-commit cdbedc0 (specification section 12).
+The top and rev B of both levels are not signed off. The RTL was frozen at
+commit cdbedc0 (specification section 12); the top's arbiter, scaler and
+distributor have changed since, each for a timing report (design review
+C1 to C3).
+
+The build folder of the signed-off slice was lost with its machine. The
+slice is being rebuilt by `make final-slice` from an empty folder, with
+each stage at the thread count of the signed-off build (runs/slice_repeat.rst):
+every stage through the detailed route and the ECO's repair gave the
+record's figures exactly. The rebuilt database has not had a sign-off run,
+and no database of the top or of rev B exists on this machine.
 
 Closed:
 
 - Function: both benches pass on RTL and on the gate-level netlists, with
   coverage and mutant checks in CI. The top bench's beat monitor follows the
   interface's reset timing (section 6.1). Of the nine surviving mutants two
-  fail the unit benches and two are proved to reach no output
-  (runs/mutants.rst).
+  fail the unit benches and three are proved to reach no output, the
+  solver's among them (runs/mutants.rst).
 - The slot-level, four-state reset and scan shift checks pass. The slice's
   size passes against the corrected limit of 312,000 cells.
 - The slice's detailed route converges: one call of the router with its
@@ -76,23 +85,35 @@ Closed:
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- The top's timing: setup SS -247.5 ps (800 endpoints), held by the
-  arbiter's select into the scaler, the slices' scan inputs in functional
-  mode and the input word into the distributor; hold -79.8 ps at SS and
-  -67.9 ps at FF, at scan hops between branches of a tree that the route
-  moved by up to 90 ps from the estimates it was balanced on; clock slew
-  147.8 ps at TT at 89 pins of a wide gated branch; 1,032 pins over 150 ps
-  on bus nets that the router took round a south slice through the east
-  gutter (runs/top_trunk.rst). Flat timing fails with it. The top's
-  database was built on the slice of runs/slice_trim.rst and has not been
-  built or timed again on the signed-off slice; its GDS was streamed again
-  from its unchanged DEF with the signed-off slice's GDS (same abstract),
-  and its sign-off has not been run on it. The detours come
-  from the global router's count of M7 over the slices, 3 of 9 tracks a
-  gcell where the grid leaves 8; a global-route trial of a correction took
-  the detoured nets from 448 to 1, and the change waits for a detailed
-  route before it joins the flow (runs/top_m7_capacity.rst).
-- Weaknesses found and not yet fixed: the top bench's register-port check
+- The top's timing at its last sign-off run (runs/top_trunk.rst): setup
+  SS -247.5 ps (800 endpoints), held by the arbiter's select into the
+  scaler, the slices' chain ports in functional mode and the input word
+  into the distributor; hold -79.8 ps at SS and -67.9 ps at FF, at scan
+  hops between branches of a tree that the route moved by up to 90 ps
+  from the estimates it was balanced on; clock slew 147.8 ps at TT at 89
+  pins of a wide gated branch; 1,032 pins over 150 ps on bus nets that the
+  router took round a south slice. Flat timing fails with it. That
+  database was built on the slice of runs/slice_trim.rst and was lost with
+  its machine.
+- Since then the arbiter's grant, the scaler's divisor triple and the
+  dropped-word counters' enable are registered (design review C1 to C3),
+  the global router counts M7 over the slices as the grid leaves it
+  (runs/top_m7_capacity.rst), each slice's chain ports stand on the die
+  edge nearest its scan pins, and wide tree nets are split in rounds.
+  Trials to global route on stand-in slice views (runs/top_hub.rst, not
+  routed in detail, estimates): the last read setup -71.7 ps at global
+  route (TNS -5,039 ps, no overflow), with the scaler's multipliers and
+  the queue words into the scaler left, 169 pins over 150 ps and hold
+  -20.3 ps after the route stage's repair; clock pins at TT 94.1 ps at
+  worst on a trial tree, six queue SRAM pins over 60 ps. The trials move by
+  50 to 100 ps with small changes, since nothing holds the hub's datapath
+  in place.
+- Weaknesses found and not yet fixed: the scaler's unit bench shows no
+  quotient for a gain of 1 to 2047 (its cases with such gains have g = 0,
+  which zeroes the output), and the scaler's first-step change (design
+  review C2) was compared cycle by cycle with the scaler before it, over
+  every 12-bit divisor, only by a comparison bench that is not in the
+  repository; the top bench's register-port check
   skips the power-on reset, while the interface promises `reg_ack` low from
   the third `reg_clk` edge; the top's DRC runs on the 687 of 3,432 windows
   that the sign-off command samples, and no check over every window has
@@ -156,7 +177,7 @@ fakerams' typical-only views.
 
 | Target | Required | irc_slice rev A | irc_top rev A | Rev B (slice / top) | Run, commit |
 |---|---|---|---|---|---|
-| Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,704 | same RTL, not run | `signoff run --only bench` in CI |
+| Cycles a full subband (`bench_subband_cycles`) | at most 14,500 | 11,226 | 11,717 with the registered grant (`tb/run_bench.sh top`) | same RTL, not run | `signoff run --only bench` in CI |
 | Last weight of a slot | within 530,000 cycles | | 260,377 (worst scenario) | | runs/slot_level.rst |
 | Cells in the final netlist, buffers and ties aside | 1.5 x the limit (468,000 / 54,000) | 137,960 (pass) | 24,135 own logic at synthesis | | sign-off `size` |
 | Setup WNS at SS, sign-off | 0 | +2.5 ps (pass); TT +54.7, FF +79.1 ps | -247.5 ps, 800 endpoints, TNS -45.4 ns; output setup -108.5 ps at scan_out[1]; TT -65.3 ps, FF met | -85.7 ps, 68 endpoints (in_data inputs), output setup -2.0 ps / -277.7 ps at the repair's start | sign-off `slack`; runs/revb_trial.rst |
@@ -207,7 +228,7 @@ repository.
 The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
 the sign-off command's lock, design, bench, coverage and mutant checks on
 both levels, the unit benches, the top bench's reset selftest, the
-covariance unit's mutant proof and the proofs' failure case, the flow of `irc_slice` through global
+covariance unit's and the solver's mutant proofs and the proofs' failure case, the flow of `irc_slice` through global
 placement with its entry checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), the floorplan and scan
 check with its failure cases, and `signoff run --early` on both levels.
@@ -215,7 +236,7 @@ check with its failure cases, and `signoff run --early` on both levels.
 | Command | Does |
 |---|---|
 | `make ci` | The CI set above, about 17 minutes (runs/ci_time.rst) |
-| `make place-slice`, `make place-top` | Synthesis, floorplan and placement of a level (`THREADS=4` by default) |
+| `make place-slice`, `make place-top` | Synthesis, floorplan and placement of a level; every stage from placement on runs at its own pinned thread count (`T_*` in the Makefile), at which it repeats exactly |
 | `make cts-slice`, `make route-slice`, `make final-slice`, `make gds-slice` | Clock tree, global and detailed route, fill and extraction (for the slice, then its timing ECO: repair on the extracted route, legalization, route of every signal net again, extraction; then the trim: flavour and leaf swaps, the few buffers that need wires, their nets routed on the kept wires, extraction, a last swap pass; runs/slice_eco_trim.rst), GDS of the slice; `-top` targets alike. The slice's detailed route runs the router's whole schedule (up to 64 passes) in one call, writes a checkpoint after it and resumes from it in a later session (`DRT_FIRST`, `DRT_PASSES`, `DRT_CALLS`; `DRT_CALLS=0` takes the checkpoint as it stands); it needs about 48 GB at twelve threads (runs/slice_rebuild.rst) |
 | `make abstract-slice` | LEF abstract and Liberty of the routed slice, one corner a session (three sessions side by side), timed on its SPEF |
 | `make revb-slice`, `make revb-top` | Rev B: the hold and transition ECO on rev A's final database of each level, and the slice's rev B views (runs/revb_trial.rst); the slice's is the trim of rev A's route with rev B's constraints (phases trim, route, finish, swap of flow/irc_slice/revb.tcl) |
@@ -230,5 +251,5 @@ check with its failure cases, and `signoff run --early` on both levels.
 | `LEVEL=irc_slice openroad -exit scripts/clock_report.tcl` | Insertion delay and spread of each clock at its flops, SRAMs and blocks on a level's final database; `tests/cases/clock_report_no_tree.sh` is its failure case |
 | `CORNER=SS MODE=func sta -exit scripts/flat_timing.tcl` | Top and slices timed as one netlist with their SPEFs, with clock insertion per level |
 | `tb/run_bench.sh` | Both benches outside the sign-off command; `tb/run_bench.sh selftest` runs the top bench's reset check on a bad reset block |
-| `python3 scripts/mutant_proof.py tests/proofs/*.txt` | Proofs that a surviving mutant's register reaches no output (all of them in `make signoff`, the covariance unit's in CI); `--selftest tests/cases/proof_*.txt` must find the difference of its failure case |
+| `python3 scripts/mutant_proof.py tests/proofs/*.txt` | Proofs that a surviving mutant's register reaches no output (all of them in `make signoff`, the covariance unit's and the solver's in CI); `--selftest tests/cases/proof_*.txt` must find the difference of its failure case |
 | `tests/unit/run_unit.sh` and siblings | Unit benches |
