@@ -450,6 +450,21 @@ its levels failed in its sign-off run, made before the slice passed; the
 top's GDS has since been streamed again with the signed-off slice's GDS,
 and the top's sign-off has not been run on it.
 
+The top's RTL has changed since that build, each change for a timing
+report (design review C1 to C3): the arbiter registers its grant, so a
+queue's new head word is passed one cycle later, the scaler forms its
+divisor triple from the divisor register, and a dropped word reaches the
+DROPPED counter three core cycles after its transfer instead of two. Its
+ports and register map are unchanged. The top has not been built on this
+RTL beyond trials to global route (run record top_hub), so no top layout
+or view of this RTL exists.
+
+The databases of both signed-off and trial builds were lost with their
+machine. The slice is rebuilt by make from an empty build folder (run
+record slice_repeat); the rebuild repeats the signed-off build up to the
+timing ECO's repair and differs after it, so its views are those of a
+slice that has not yet had a sign-off run.
+
 .. table:: Open items
 
    ===========================  ==========================================================
