@@ -70,6 +70,13 @@ up to the tree and global-route parasitics after.
    ECO route, extracted, SS        setup -31.0, hold     setup -33.4, hold     with the
                                    -13.7 ps              -14.4 ps              route
    Extracted hold, TT / FF         -6.1 / -1.7 ps        -6.8 / -2.5 ps
+   Trim, legalized (session)       setup +3.0, hold      setup 0.0, hold       66.3 min    47.2 GB
+                                   +3.8 / +3.9 / +3.0    +1.1 / +5.1 / +1.3    with its
+                                                                               route
+   Trim's route, violations        1,629 after pass 0,   1,400 after pass 0,
+                                   0 after pass 9        0 after pass 4
+   Finish, extracted               setup +0.3, hold      setup -10.4, hold
+                                   -3.8 / -17.7 / -25.3  -8.9 at FF
    ==============================  ====================  ====================  ==========  ========
 
 The records are runs/slice_rebuild.rst (synthesis), runs/slice_trim.rst
@@ -84,3 +91,34 @@ the record were run by hand before the trim phases were added to
 flow/irc_slice/eco.tcl and its helper procedures moved to
 flow/lib/trim.tcl; which of those changes gives the three instances was
 not read.
+
+3. Trim and its route
+=====================
+
+The trim session (flow/irc_slice/eco.tcl, phase ``trim``) kept 164 flavour
+and 8 leaf swaps, gave the SRAM clock pin ``clkbuf_macro_163402/A`` a copy
+of its driver 51.6 um away as before, took five hold buffers off input
+chains and added one (212 instances new, resized or moved, 2 new, 5 nets
+joined). Its router went over the whole slice and ended at 0 violations
+after its tenth pass.
+
+The finish phase's extraction then read hold -25.3 ps at FF (-17.7 ps at
+TT, -3.8 ps at SS), in both modes, in two groups:
+
+.. code-block:: text
+
+   u_fifo.storage[3][122]_reg/SI      -25.33   scan hops between the input
+   u_fifo.storage[2][122]_reg/SI      -22.55   FIFO's entries
+   u_buffer_b.u_ram/wd_in[29]         -22.84   write data of the SRAM whose
+   u_buffer_b.u_ram/wd_in[31]         -20.53   clock passes the driver copy
+
+The SRAM group is the one that the signed-off build's finish phase read at
+-8.9 ps (runs/slice_eco_trim.rst, section 3): its clock runs through the
+driver copy on a routed branch longer than the estimate that the trim's
+hold repair saw. The flavour swaps of the last pass move a path by a few
+ps, so a miss of 20 ps or more needs the hold repair on the extracted
+route, or the driver copy made before the ECO's route of every net, so
+that the repair sees its routed clock.
+
+The swap phase was still working through these endpoints when this record
+was written; its result and a sign-off run of this rebuild are not in it.

@@ -43,8 +43,13 @@ The build folder of the signed-off slice was lost with its machine. The
 slice is being rebuilt by `make final-slice` from an empty folder, with
 each stage at the thread count of the signed-off build (runs/slice_repeat.rst):
 every stage through the detailed route and the ECO's repair gave the
-record's figures exactly. The rebuilt database has not had a sign-off run,
-and no database of the top or of rev B exists on this machine.
+record's figures exactly. From the ECO's route on the rebuild differs, and
+the extraction after its trim's route read hold -25.3 ps at FF at the
+input FIFO's scan hops and at the write data of the SRAM whose clock
+passes the trim's driver copy (-8.9 ps there in the signed-off build), so
+the rebuild does not yet repeat the signed-off result. It has had no
+sign-off run, its row stands in signoff/pending again, and no database of
+the top or of rev B exists on this machine.
 
 Closed:
 
