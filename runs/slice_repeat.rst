@@ -120,5 +120,10 @@ ps, so a miss of 20 ps or more needs the hold repair on the extracted
 route, or the driver copy made before the ECO's route of every net, so
 that the repair sees its routed clock.
 
-The swap phase was still working through these endpoints when this record
-was written; its result and a sign-off run of this rebuild are not in it.
+The swap phase then crashed (signal 11) inside the leaf trim, after it had
+swapped flavours on the input paths and on three leaf buffers
+(``clkbuf_leaf_34_core_clk_regs``: 16 endpoints from -13.6 to -9.9 ps), so
+make deleted the final database. The trim's routed database
+(``7_eco_trim.odb``) is kept; the finish and swap phases have to run again
+from it once the crash is understood. No sign-off run was made on this
+rebuild.

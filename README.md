@@ -47,9 +47,10 @@ record's figures exactly. From the ECO's route on the rebuild differs, and
 the extraction after its trim's route read hold -25.3 ps at FF at the
 input FIFO's scan hops and at the write data of the SRAM whose clock
 passes the trim's driver copy (-8.9 ps there in the signed-off build), so
-the rebuild does not yet repeat the signed-off result. It has had no
-sign-off run, its row stands in signoff/pending again, and no database of
-the top or of rev B exists on this machine.
+the rebuild does not yet repeat the signed-off result. Its last swap
+pass crashed (signal 11) in the leaf trim, so the rebuild has no final
+database and no sign-off run; its row stands in signoff/pending again, and
+no database of the top or of rev B exists on this machine.
 
 Closed:
 
