@@ -259,11 +259,32 @@ $(TOP)/stamps/route: $(TOP)/5_global_route.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call TIMED,$(TOP)/logs/5_route.log) $(call OPENROAD_AT,$(T_TOP_DRT)) flow/irc_top/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_route.log | grep -E 'FLW|ERROR'
 
+# Fill and extraction, then the timing ECO on the extracted route: repair
+# with every corner and both modes loaded, legalization, and the route of
+# every signal net again on its guides, which writes the database, netlist
+# and parasitics again in place. Each phase leaves a marker in phases/, as
+# the slice's do.
 $(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl $(TOP_FUNC))
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl flow/irc_top/eco.tcl flow/lib/revb.tcl flow/lib/trim.tcl $(TOP_FUNC) $(TOP_SHIFT))
 
-$(TOP)/6_final.odb: $(TOP)/stamps/final
+TOP_PHASES := $(TOP)/phases
+
+$(TOP_PHASES)/fill: $(TOP)/stamps/final
+	@mkdir -p $(@D)
 	$(call TIMED,$(TOP)/logs/6_final.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/final.tcl 2>&1 | tee $(TOP)/logs/6_final.log | grep -E 'FLW|ERROR'
+	touch $@
+
+$(TOP_PHASES)/repair: $(TOP_PHASES)/fill
+	ECO_PHASE=repair $(call TIMED,$(TOP)/logs/6_eco_repair.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/eco.tcl 2>&1 | tee $(TOP)/logs/6_eco_repair.log | grep -E 'FLW|ERROR'
+	touch $@
+
+$(TOP_PHASES)/route: $(TOP_PHASES)/repair
+	ECO_PHASE=route $(call TIMED,$(TOP)/logs/6_eco_route.log) $(call OPENROAD_AT,$(T_TOP_DRT)) flow/irc_top/eco.tcl 2>&1 | tee $(TOP)/logs/6_eco_route.log | grep -E 'FLW|ERROR'
+	touch $@
+
+$(TOP)/6_final.odb: $(TOP_PHASES)/route
+	test -f $@
+	touch $@
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(SLICE)/6_final.gds
 	$(call stream,irc_top,$(TOP),$(SLICE_LEFS) $(SLICE)/irc_slice.lef,$(KIT_GDS) $(SLICE)/6_final.gds)

@@ -79,7 +79,11 @@ set slice_views [dict create lef $slice_dir/irc_slice.lef]
 foreach view_corner $corners {
     dict set slice_views $view_corner $slice_dir/irc_slice_$view_corner.lib
 }
-read_views $corners $macros [dict create irc_slice $slice_views]
+# The timing ECO (eco.tcl) reads every corner's views into scenes of its
+# own and sets own_views ahead of this file
+if {![info exists own_views]} {
+    read_views $corners $macros [dict create irc_slice $slice_views]
+}
 
 # ============================================================================
 # Legalization
