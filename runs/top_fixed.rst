@@ -1,0 +1,100 @@
+.. ---------------------------------------------------------------------------
+.. top_fixed.rst : top on the fixed RTL
+.. ---------------------------------------------------------------------------
+
+===========================
+Top on the fixed RTL
+===========================
+
+The register port's power-up fix (design review C5) and the covariance
+unit's port fix (C4, inside the slice) change the top's netlist and the
+slice's views, so the top is laid out again on the fixed RTL. This record
+holds a trial to global route on stand-in slice views, made while the
+slice's final stage ran, and the timing ECO stage that the top's flow
+gained from it.
+
+1 Trial to global route on stand-in views
+=========================================
+
+Stand-in views. The slice's filled and extracted route on the fixed RTL,
+before its timing ECO (runs/slice_fixed.rst, fill and extraction -36.4 ps),
+was written as timing views by ``write_block_views`` (flow/lib/views.tcl),
+one corner per session, into a scratch build folder. The slice's outline,
+pins and obstructions are those of its final database; its timing is that
+of the fill stage, not of the final one. These views are not the
+hand-off's, and nothing in this section is a result of the top.
+
+Trial. ``make T_TOP=3 build/irc_top/5_global_route.odb`` in a scratch
+checkout at commit 47d159a, on that folder, beside the slice's ECO route
+(three threads, so as not to slow the slice). WNS and TNS at SS in
+functional mode, in ps, from the stages' own reports (placement estimates
+up to the route stage's repair, global-route parasitics after the route).
+The last build is the top of runs/top_trunk.rst, on the RTL before the
+arbiter, scaler and dropped-word changes (design review C1 to C3) and on
+the views of an earlier slice.
+
+.. table:: Top stages, trial against the last build
+
+   ==========================  ======================  ======================
+   Stage                       Last build              Trial (stand-in views)
+   ==========================  ======================  ======================
+   Global placement            not recorded            -657.0 / -100,377.2
+   Placement, repaired         -243.0 / -28,873        -28.5 / -1,114.0
+   Tree, repaired              -296.7 / -55,790        -103.7 / -2,186.8
+   Route stage repair          -269.9 / -52,331        -98.0 / -1,844.6
+   Global route                -218.3 / -32,839        -24.5 / -715.5
+   Overflow                    1                       0 on every layer
+   Slew buffers (route stage)  5,884 on 2,755 nets     5,799 on 2,730 nets
+   Hold buffers (route stage)  8,518                   7,128 for 4,855
+                                                       endpoints
+   Stage time / peak           place 12.5, tree 12.5,  place 19.7, tree 11.5,
+                               route 19.4 min at 8     route 27.5 min at 3
+                               threads                 threads; 1.6, 1.6,
+                                                       4.4 GB
+   ==========================  ======================  ======================
+
+The tree (flow/irc_top/clock.tcl and trunk.tcl): the hub head took 13
+delay stages, 39 branches 267 delay buffers and 463 leaves 82, to a target
+of 776.1 ps; the slices' pins stand at 372.2 to 381.5 ps against their
+target of 381.5 ps, which is the target less the slice's register latency
+of 394.6 ps that clock.tcl takes from an earlier slice. The top's chain of
+8,977 flops was restitched by arrival, from 771.7 to 858.2 ps.
+
+At its start, the trial of the repair phase below (placement estimates
+with the kit's wire model, SS, TT and FF in both modes) read on the
+trial's global-route database setup -101.4 / +11.8 / +55.3 ps and hold +12.7 / +9.4 / +6.1 ps at SS /
+TT / FF in functional mode. A probe session on placement estimates without the kit's wire model
+read hold -81.6 ps at SS on the same database; that figure is of the
+wrong wire model and is not used.
+
+2 Timing ECO on the extracted route
+===================================
+
+The top's final stage only filled and extracted. On the last build, the
+detailed route took the hold that the route stage had repaired on
+estimates to -79.8 ps at SS and -67.9 ps at FF at sign-off
+(runs/top_trunk.rst), and nothing repaired it after the route. The slice
+repairs on its extracted route (flow/irc_slice/eco.tcl); the top now does
+too (flow/irc_top/eco.tcl, commit 7c76e7a), in three phases with markers
+as the slice's:
+
+- ``fill``: flow/irc_top/final.tcl, fill and extraction as before;
+- ``repair``: the extracted SPEF, SS, TT and FF in both modes; slew with a
+  35% margin (as at the route stage, for the second stepping's 100 ps),
+  setup with 5 ps, hold with 6 ps (capped at 5% of the cells), setup
+  again with 2 ps; new cells pulled off the blocks (``pull_off_blocks``)
+  and legalized, the changed cells' wires taken off, an incremental
+  global route;
+- ``route``: every signal wire taken off and routed again on the guides
+  (the clock tree keeps its wires), up to two more calls on the nets of
+  any violation left, fill, extraction and the scenes' report
+  (``finish_eco``).
+
+The repair phase was tried on the trial's global-route database, with
+placement estimates in place of the SPEF (a scratch copy of the script),
+at two threads: 23 minutes, of which 17 in the legalization and the
+incremental global route. It inserted 2,616 slew buffers on 1,141 nets
+and one hold buffer, moved 2,410 new cells off the blocks and changed
+2,846 instances; functional setup at SS went from -101.4 to -73.1 ps on
+those estimates, hold stayed at +6.2 / +9.4 / +6.1 ps. The route phase has
+not run: no routed top exists on the fixed RTL.
