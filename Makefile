@@ -137,24 +137,32 @@ $(SLICE)/stamps/route: $(SLICE)/5_global_route.odb FORCE
 $(SLICE)/5_route.odb: $(SLICE)/stamps/route
 	$(call TIMED,$(SLICE)/logs/5_route.log) $(call OPENROAD_AT,$(T_DRT)) flow/irc_slice/detail_route.tcl 2>&1 | tee $(SLICE)/logs/5_route.log | grep -E 'FLW|ERROR'
 
-# Fill and extraction, then the timing ECO on the extracted route (repair,
-# legalization, route of the changed nets), which writes the database,
-# netlist and parasitics again in place, and the trim of that route
-# (flavour swaps, a few removed and added buffers, their nets routed)
-$(SLICE)/stamps/final: $(SLICE)/5_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl flow/irc_slice/eco.tcl flow/lib/revb.tcl flow/lib/trim.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
-
-# Each phase leaves a marker in phases/, so that a phase that fails is run
-# again from its own start and not from the fill (the phases take about four
-# hours in all). Each phase reads what the one before it wrote.
+# Fill and extraction (final.tcl), then the timing ECO on the extracted route
+# (eco.tcl: repair, legalization, route of every signal net), which writes
+# the database, netlist and parasitics again in place, and the trim of that
+# route (trim.tcl: flavour swaps, a few added buffers, their nets routed;
+# fill and extraction; a last flavour swap). Each phase leaves a marker in
+# phases/, so that a failed phase is run again from its own start (the
+# phases take about five hours in all), and each group of phases has a stamp
+# of its own scripts, so that a change to the trim does not route the slice
+# again. Each phase reads what the one before it wrote.
 SLICE_PHASES := $(SLICE)/phases
+
+$(SLICE)/stamps/final: $(SLICE)/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
+
+$(SLICE)/stamps/eco: FORCE
+	$(call stamp,$(SLICE_SETUP) flow/irc_slice/eco.tcl flow/lib/revb.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
+
+$(SLICE)/stamps/trim: FORCE
+	$(call stamp,$(SLICE_SETUP) flow/irc_slice/trim.tcl flow/lib/revb.tcl flow/lib/trim.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
 
 $(SLICE_PHASES)/fill: $(SLICE)/stamps/final
 	@mkdir -p $(@D)
 	$(call TIMED,$(SLICE)/logs/6_final.log) $(call OPENROAD_AT,$(T_FINAL)) flow/irc_slice/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log | grep -E 'FLW|ERROR'
 	touch $@
 
-$(SLICE_PHASES)/repair: $(SLICE_PHASES)/fill
+$(SLICE_PHASES)/repair: $(SLICE_PHASES)/fill $(SLICE)/stamps/eco
 	ECO_PHASE=repair $(call TIMED,$(SLICE)/logs/6_eco_repair.log) $(call OPENROAD_AT,$(T_ECO_FIX)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_repair.log | grep -E 'FLW|ERROR'
 	touch $@
 
@@ -162,16 +170,16 @@ $(SLICE_PHASES)/route: $(SLICE_PHASES)/repair
 	ECO_PHASE=route $(call TIMED,$(SLICE)/logs/6_eco_route.log) $(call OPENROAD_AT,$(T_ECO_ROUTE)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_route.log | grep -E 'FLW|ERROR'
 	touch $@
 
-$(SLICE_PHASES)/trim: $(SLICE_PHASES)/route
-	ECO_PHASE=trim $(call TIMED,$(SLICE)/logs/6_eco_trim.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_trim.log | grep -E 'FLW|ERROR'
+$(SLICE_PHASES)/trim: $(SLICE_PHASES)/route $(SLICE)/stamps/trim
+	ECO_PHASE=trim $(call TIMED,$(SLICE)/logs/6_eco_trim.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/trim.tcl 2>&1 | tee $(SLICE)/logs/6_eco_trim.log | grep -E 'FLW|ERROR'
 	touch $@
 
 $(SLICE_PHASES)/finish: $(SLICE_PHASES)/trim
-	ECO_PHASE=finish $(call TIMED,$(SLICE)/logs/6_eco_finish.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_finish.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=finish $(call TIMED,$(SLICE)/logs/6_eco_finish.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/trim.tcl 2>&1 | tee $(SLICE)/logs/6_eco_finish.log | grep -E 'FLW|ERROR'
 	touch $@
 
 $(SLICE_PHASES)/swap: $(SLICE_PHASES)/finish
-	ECO_PHASE=swap $(call TIMED,$(SLICE)/logs/6_eco_swap.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/eco.tcl 2>&1 | tee $(SLICE)/logs/6_eco_swap.log | grep -E 'FLW|ERROR'
+	ECO_PHASE=swap $(call TIMED,$(SLICE)/logs/6_eco_swap.log) $(call OPENROAD_AT,$(T_TRIM)) flow/irc_slice/trim.tcl 2>&1 | tee $(SLICE)/logs/6_eco_swap.log | grep -E 'FLW|ERROR'
 	touch $@
 
 $(SLICE)/6_final.odb: $(SLICE_PHASES)/swap
@@ -265,7 +273,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 # and parasitics again in place. Each phase leaves a marker in phases/, as
 # the slice's do.
 $(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl flow/irc_top/eco.tcl flow/lib/revb.tcl flow/lib/trim.tcl $(TOP_FUNC) $(TOP_SHIFT))
+	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl flow/irc_top/eco.tcl flow/lib/revb.tcl $(TOP_FUNC) $(TOP_SHIFT))
 
 TOP_PHASES := $(TOP)/phases
 

@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : irc_slice timing ECO on the extracted route
+# eco.tcl : irc_slice timing ECO on the extracted route, repair and route
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../lib/revb.tcl
-source [file dirname [info script]]/../lib/trim.tcl
 
 set design     irc_slice
 set build_dir  build/irc_slice
@@ -75,57 +74,6 @@ proc speed_up_slow_clock_drivers {} {
         utl::info FLW 122 "clock driver $name: $master to [$faster getName]"
     }
     return [dict size $drivers]
-}
-
-# A clock pin whose slew misses its limit at the end of a long branch of a
-# wide net gets a copy of the net's driver beside the net's load that lies
-# nearest to it, which then drives that pin alone. Returns the new buffers.
-proc split_slow_clock_loads {master} {
-    set block [ord::get_db_block]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 1
-    set text [sta::redirect_string_end]
-    set pins [dict create]
-    foreach line [split $text "\n"] {
-        if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
-            dict set pins $name/$pin [list $name $pin]
-        }
-    }
-    set buffers {}
-    dict for {full parts} $pins {
-        lassign $parts name pin
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm isOutputSignal]} continue
-        lassign [$inst getLocation] px py
-        set nearest ""
-        foreach other [$net getITerms] {
-            if {$other eq $iterm || [$other isOutputSignal]} continue
-            lassign [[$other getInst] getLocation] x y
-            set distance [expr {abs($x - $px) + abs($y - $py)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $other
-                set best $distance
-            }
-        }
-        if {$nearest eq ""} continue
-        set buffer_name clkbuf_eco_[llength $buffers]_[$net getName]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
-        set branch [odb::dbNet_create $block ${buffer_name}_net]
-        $branch setSigType CLOCK
-        $iterm disconnect
-        $iterm connect $branch
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $branch
-        $buffer setLocation {*}[[$nearest getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        utl::info FLW 125 [format "%s (slew miss) now driven by %s beside %s, %.1f um from it" \
-            $full $buffer_name [[$nearest getInst] getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
-        lappend buffers $buffer
-    }
-    return $buffers
 }
 
 switch -- $phase {
@@ -243,141 +191,12 @@ switch -- $phase {
         log_step detailed_route
 
         finish_eco $build_dir $report_dir $sdcs $liberty
-    }
-    trim {
-        read_db $build_dir/6_final.odb
-        set_cell_rules
-        set ::clock_tree_built 1
-        read_spef -name routed $build_dir/6_final.spef
-        define_mode_scenes $sdcs $liberty routed
-        report_scenes trim_start $report_dir
-        log_step load
-
-        remove_fillers
-        set places [cell_places]
-        set_wire_model
-        set_routing_layers -signal $signal_layers -clock $clock_layers
-        global_route -start_incremental
-        est::set_parasitics_src placement
-
-        # ====================================================================
-        # Clock pins over the slew limit
-        # ====================================================================
-
-        # The full route of the repair phase leaves an SRAM's clock buffer at
-        # the end of a 74 um branch of a 19-load net whose driver is already
-        # the largest and fastest buffer, so the pin gets a driver of its own
-        set clock_buffers [split_slow_clock_loads BUFx12f_ASAP7_75t_R]
-        log_step clock
-
-        # ====================================================================
-        # Flavour trim
-        # ====================================================================
-
-        # Every full route moves the input port nets by a few ps against the
-        # repair's estimate (runs/slice_eco.rst), and a repair that adds
-        # cells needs another route. A flavour swap keeps the route: setup
-        # misses get faster cells while hold through them stays at 3 ps or
-        # more, hold misses slower cells while setup through them stays at
-        # 3 ps or more; then the capture leaves of what is left.
-        set kept [trim_flavours max 3.0 3.0]
-        incr kept [trim_flavours min 2.0 3.0]
-        set leaves [trim_leaves max 3.0 3.0]
-        incr leaves [trim_leaves min 2.0 3.0]
-        incr kept [trim_flavours max 3.0 3.0]
-        incr kept [trim_flavours min 2.0 3.0]
-        utl::info FLW 127 "$kept flavour swaps and $leaves leaf swaps kept"
-        report_scenes trim_swapped $report_dir
-        log_step trim
-
-        # ====================================================================
-        # Changes that need wires
-        # ====================================================================
-
-        # The setup misses left lie behind chains of up to six hold buffers
-        # of the SL flavour with 30 ps or more of hold to spare: one buffer
-        # of each chain goes. The hold misses left get hold buffers, with a
-        # 1 ps margin over sign-off's reading of the trimmed database.
-        set merged [remove_chain_buffers 3.0 3.0]
-        repair_timing -hold -hold_margin 1.0 -max_buffer_percent 0.05 -skip_pin_swap -skip_gate_cloning
-        incr kept [trim_flavours max 3.0 3.0]
-        incr kept [trim_flavours min 2.0 3.0]
-        set fresh [legalize_new $places {30 30}]
-        set changed [changed_cells $places]
-        utl::info FLW 81 "[llength $changed] instances new, resized or moved, [llength $fresh] new, [llength $merged] nets joined or rebuilt"
-        write_cell_names $changed $build_dir/trim_changed.txt
-        set taken [destroy_net_wires $fresh]
-        incr taken [destroy_named_wires $merged]
-        utl::info FLW 82 "wires of $taken nets taken off"
-        global_route -end_incremental -congestion_report_file $report_dir/trim_congestion.rpt
-        report_scenes trim_legal $report_dir
-        write_db $build_dir/7_eco_trim_placed.odb
-        log_step legalize
-
-        # ====================================================================
-        # Detailed route of the new nets
-        # ====================================================================
-
-        route_with_access_retry 64 $report_dir/trim_drc.rpt
-        set violations [detailed_route_num_drvs]
-        utl::info FLW 87 "$violations router violations"
-        for {set round 0} {$round < 2 && $violations > 0} {incr round} {
-            set taken [clear_violation_nets $report_dir/trim_drc.rpt]
-            utl::warn FLW 123 "$violations violations left: wires of $taken nets taken off, call run again"
-            route_with_access_retry 64 $report_dir/trim_drc.rpt
-            set violations [detailed_route_num_drvs]
-            utl::info FLW 87 "$violations router violations"
-        }
-        if {$violations > 0} {
-            write_db $build_dir/7_eco_trim_failed.odb
-            utl::error FLW 121 "the trim's route ends with $violations violations"
-        }
-        write_db $build_dir/7_eco_trim.odb
-        log_step detailed_route
-    }
-    finish {
-        # The trimmed and routed database, filled and extracted in a session
-        # of its own, so that the extracted parasitics are the only ones read
-        read_db $build_dir/7_eco_trim.odb
-        set_cell_rules
-        check_antennas -report_file $report_dir/trim_antenna.rpt
-        finish_eco $build_dir $report_dir $sdcs $liberty
-    }
-    swap {
-        # The trim's route of its new nets reroutes the regions around them,
-        # which moves nearby paths by a few ps again (runs/slice_eco.rst).
-        # A last pass of flavour and leaf swaps on the extracted route keeps
-        # every wire; the parasitics stay those of the finish phase.
-        read_db $build_dir/6_final.odb
-        set_cell_rules
-        set ::clock_tree_built 1
-        read_spef -name routed $build_dir/6_final.spef
-        define_mode_scenes $sdcs $liberty routed
-        set places [cell_places]
-        log_step load
-        # Sign-off read this session's database 1.0 ps worse on hold at FF
-        # and 0.9 ps better on setup at SS (runs/slice_eco_trim.rst), so the
-        # guards stand at 2 ps of hold and 1 ps of setup here
-        set kept [trim_flavours max 3.0 2.0]
-        incr kept [trim_flavours min 2.0 1.0]
-        set leaves [trim_leaves max 3.0 2.0]
-        incr leaves [trim_leaves min 2.0 1.0]
-        incr kept [trim_flavours max 3.0 2.0]
-        incr kept [trim_flavours min 2.0 1.0]
-        utl::info FLW 127 "$kept flavour swaps and $leaves leaf swaps kept"
-        set changed [changed_cells $places]
-        utl::info FLW 81 "[llength $changed] instances with a new flavour"
-        write_cell_names $changed $build_dir/swap_changed.txt
-        report_scenes eco_swap $report_dir
-        set path $report_dir/eco_swap.endpoints.rpt
-        report_checks -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 > $path
-        report_checks -path_delay min -format end -group_path_count 40 -endpoint_path_count 1 >> $path
-        write_db  $build_dir/6_final.odb
-        write_def $build_dir/6_final.def
-        write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build_dir/6_final.v
-        log_step swap
+        # The trim (trim.tcl) starts from copies of the route's files, which
+        # the later phases leave as they are, so that it can run again
+        file copy -force $build_dir/6_final.odb $build_dir/7_eco_routed.odb
+        file copy -force $build_dir/6_final.spef $build_dir/7_eco_routed.spef
     }
     default {
-        utl::error FLW 84 "ECO_PHASE is '$phase', not repair, route, trim, finish or swap"
+        utl::error FLW 84 "ECO_PHASE is '$phase', not repair or route"
     }
 }

@@ -72,7 +72,7 @@ switch -- $phase {
         # Flavour trim on the extracted route
         # ====================================================================
 
-        # As on rev A (flow/irc_slice/eco.tcl, phase trim), without the
+        # As on rev A (flow/irc_slice/trim.tcl, phase trim), without the
         # clock steps, since the tree is frozen: flavour swaps on setup and
         # hold misses, and faster drivers on data nets over the 100 ps limit
         set kept [trim_flavours max 3.0 3.0]

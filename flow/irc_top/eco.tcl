@@ -18,7 +18,6 @@
 set own_views 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/revb.tcl
-source [file dirname [info script]]/../lib/trim.tcl
 
 set corners    {SS TT FF}
 set sdcs       [dict create func constraints/irc_top.func.sdc shift constraints/irc_top.shift.sdc]

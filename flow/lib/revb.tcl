@@ -262,3 +262,70 @@ proc neighbours {insts margin} {
     }
     return [dict values $found]
 }
+
+# ============================================================================
+# Route and files of an ECO
+# ============================================================================
+
+# Signal nets named in the router's violation report lose their wires
+proc clear_violation_nets {report} {
+    set block [ord::get_db_block]
+    set in [open $report]
+    set text [read $in]
+    close $in
+    set names [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set names $name 1
+    }
+    set taken 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr taken
+        }
+    }
+    if {$taken == 0} {
+        utl::error FLW 124 "no signal net with wires in $report"
+    }
+    return $taken
+}
+
+# Fill, the database, DEF and netlist in place of rev A's, extraction and
+# the timing of every scene on the new parasitics
+proc finish_eco {build_dir report_dir sdcs liberty} {
+    # ====================================================================
+    # Fill and files
+    # ====================================================================
+
+    set fill_cells {}
+    foreach vt {R L SL} {
+        foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${master}_ASAP7_75t_$vt
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    write_db  $build_dir/6_final.odb
+    write_def $build_dir/6_final.def
+    write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $build_dir/6_final.v
+    log_step write
+
+    # ====================================================================
+    # Extracted timing
+    # ====================================================================
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
+    write_spef $build_dir/6_final.spef
+    set ::clock_tree_built 1
+    read_spef -name eco $build_dir/6_final.spef
+    define_mode_scenes $sdcs $liberty eco
+    report_scenes eco_final $report_dir
+    set path $report_dir/eco_final.endpoints.rpt
+    report_checks -path_delay max -format end -group_path_count 40 -endpoint_path_count 1 > $path
+    report_checks -path_delay min -format end -group_path_count 40 -endpoint_path_count 1 >> $path
+    log_step extract
+}
