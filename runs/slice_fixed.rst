@@ -64,18 +64,122 @@ gated clock (``clkbuf_1_1_0_u_seq.seq_clk_split3/A`` 166.2 ps and
 ``..._split2/A`` 163.8 ps against 150 ps at SS), which the repair leaves
 alone as clock nets.
 
-The ECO's route took the wires off 163,762 signal nets and ended its first
-pass with 31,006 violations (33,609 in the earlier build) after 39.7
-minutes. It was stopped during its second pass, before the session's end,
-so no database of the route exists; the earlier build's route needed 13
-passes, moved setup from +2.0 to -31.0 ps and hold at SS from +7.6 to
--13.7 ps, and its trim phase then mended them.
+The ECO's route took the wires off 163,762 signal nets and ran the router's
+whole schedule in one call at twelve threads. A first attempt was stopped
+during its second pass at the end of a session; make resumed the phase
+from its marker in the next session, and the phase then ran through:
 
-2 Not run
+.. code-block:: text
+
+   violations after each pass   31,006   1,985   832   11   0
+   route phase                  140.7 min, peak 48.2 GB (12 threads)
+   eco_final  func_SS   setup  -25.9 ps  hold  2.9 ps  slew misses 33  worst slew slack -28.4 ps
+   eco_final  func_TT   setup   47.1 ps  hold  6.2 ps  slew misses 26
+   eco_final  func_FF   setup   80.7 ps  hold  0.8 ps  slew misses 19
+   eco_final  shift_SS  setup 9166.5 ps  hold 20.2 ps  (TT 11.8, FF 6.2)
+
+Of the 33 slew misses at SS, 31 are loads of one 68-load data net
+(``net57971``, driven by ``wire57973``, a BUFx16f of the R flavour), whose
+route the full reroute lengthened (worst 178.4 ps at ``_240025_/B``), and
+two are the inputs of the sequencer's split clock drivers
+(``clkbuf_1_1_0_u_seq.seq_clk_split3/A`` 169.0 ps, ``..._split2/A``
+166.4 ps).
+
+2 The trim phase failed
+=======================
+
+The trim phase (8 threads) read the route's figures above, then:
+
+.. code-block:: text
+
+   [FLW-0125] clkbuf_1_1_0_u_seq.seq_clk_split3/A (slew miss) now driven by
+              clkbuf_eco_0_clknet_0_u_seq.seq_clk beside clkbuf_1_1_0_u_seq.seq_clk_split2
+   [FLW-0125] clkbuf_1_1_0_u_seq.seq_clk_split2/A (slew miss) now driven by
+              clkbuf_eco_1_clknet_0_u_seq.seq_clk beside clkbuf_eco_0_clknet_0_u_seq.seq_clk
+   [FLW-0127] 724 flavour swaps and 45 leaf swaps kept
+   trim_swapped func_SS  setup 3.0 ps  hold -20.0 ps  slew misses 31
+   trim_swapped func_TT  setup 55.7 ps hold -33.4 ps
+   trim_swapped func_FF  setup 83.8 ps hold -39.8 ps
+   [RSZ-0046] Found 438 endpoints with hold violations.
+   [RSZ-0032] Inserted 101 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Its clock step, written for an SRAM's clock pin at the end of a long
+branch, gave each of the two split clock drivers a buffer of its own, and
+so delayed every register below them against the rest of the tree. The
+flavour and leaf swaps then worked on hold misses of up to -44 ps (most of
+the 724 swaps were of the hold kind), and the hold repair met its cap of
+0.05% of the cells. A probe session on the route's database (SS and FF in
+functional mode) swapped three leaf buffers to SL and back, under the
+SPEF and under placement estimates, and read the same worst hold each
+time (+2.9 ps at SS, +0.8 ps at FF), so the swaps themselves are not the
+cause.
+
+The trim now splits the slow clock pins of registers and macros only; a
+tree cell's clock input keeps its driver and stays a listed slew miss
+(FLW-0138). The drivers of data nets over their slew limit get faster
+flavours (``trim_slews``, as rev B's trim uses it) in the trim and the
+swap phases. The trim, finish and swap phases moved to
+flow/irc_slice/trim.tcl with a stamp of their own (commit 56fea23), so
+that a change to them does not route the slice again; the trim starts from
+copies of the route's files (``7_eco_routed.odb`` and ``.spef``).
+
+3 Sign-off run on the route phase's database
+============================================
+
+``signoff run signoff/irc_slice.toml -j 8 --record`` (signoff 1.6d, 63
+minutes, at commit 7e78290 of the flow with the pending rows of this
+section) on the database, netlist, SPEF and GDS that the ECO's route phase
+wrote (the GDS streamed from its DEF by the Makefile's stream rule):
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, size, structure, placement, grid,
+         equiv, crossings, lvs, macros, power, parasitics, corners, mutants,
+         gatesim, ir, rtl, drc, exceptions, constrained, clocks, sdc,
+         routing, goals
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 33 pins over; worst _240025_/B 0.1784 ns (at most 0.15)
+         slew/func/TT: 26 pins over; worst _240025_/B 0.1741 ns
+         slew/func/FF: 31 pins over; worst _240025_/B 0.1805 ns
+         (shift: the same pins)
+   OPEN  slack        35 of 36 items passed
+         setup/func/SS: -0.025915 ns, solve_op_a_idx[2]_reg/QN to
+         g_lane[2].u_lane.digits_s1[1][3]_reg/D; 30 of 39300 endpoints miss,
+         by 0.2111 ns in all
+   SIGNOFF OPEN irc_slice (not signed off): 26 passed; open: slack, electrical
+   figures: bench_subband_cycles=11226 synth_cells=1.7061e+05 cell_area_um2=22988
+            power_mw=98.979 setup_slack_ns=-0.025915 hold_slack_ns=0.00185
+
+Sign-off's setup and hold equal the phase's own report to 0.1 ps. Hold
+passes at every corner in both modes (worst +1.85 ps). The mutant check
+passes with survivors 4, 7, 26, 31, 97 and 98 listed (runs/mutants.rst).
+
+4 The trim phase again
+======================
+
+With the change of section 2 the trim (``make final-slice``, commit
+56fea23, 8 threads) read on the same route:
+
+.. code-block:: text
+
+   [FLW-0138] clkbuf_1_1_0_u_seq.seq_clk_split3/A (slew miss) is a tree cell's clock input and keeps its driver
+   [FLW-0138] clkbuf_1_1_0_u_seq.seq_clk_split2/A (slew miss) is a tree cell's clock input and keeps its driver
+   [FLW-0133] slew trim round 1: 1 swaps kept, 26 pins over their limit
+   [FLW-0133] slew trim round 2: 1 swaps kept, 26 pins over their limit
+   [FLW-0127] 80 flavour swaps and 3 leaf swaps kept
+   trim_swapped func_SS  setup  3.0 ps  hold 2.9 ps  slew misses 26  worst slew slack -19.0 ps
+   trim_swapped func_TT  setup 55.7 ps  hold 6.2 ps  slew misses 23
+   trim_swapped func_FF  setup 83.8 ps  hold 2.8 ps  slew misses 15
+   [RSZ-0033] No hold violations found.
+   [FLW-0081] 82 instances new, resized or moved, 0 new, 0 nets joined or rebuilt
+
+The data net's driver went from the R to the SL flavour, which left 24 of
+its loads over 150 ps at SS; the net needs a second driver, which the
+trim does not add. The trim then ran the router over the unchanged route
+(no net had lost its wires).
+
+5 Not run
 =========
 
-The ECO's route, the trim, the finish and the swap phases, the GDS, the
-views and the sign-off run. The markers ``phases/fill`` and
-``phases/repair`` stand in the build folder, so ``make final-slice``
-resumes with the ECO's route from ``7_eco_repair.odb`` where that folder
-is kept.
+The views and the sign-off run of the final database.
