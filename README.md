@@ -42,18 +42,26 @@ the fix and passes after it. The RTL was frozen at commit cdbedc0
 (specification section 12); the top's arbiter, scaler and distributor have
 also changed since, each for a timing report (design review C1 to C3).
 
-The slice is being laid out again on the fixed RTL by `make final-slice`
-from an empty folder (runs/slice_fixed.rst): its detailed route reached 0
-violations after seven passes, and the timing ECO's repair on the
-extracted route read setup +5.0 ps and hold +6.2 / +7.1 / +6.0 ps at SS /
-TT / FF on estimates, but the ECO's route of every signal net was stopped
-in its second pass, so the build has no final database and no sign-off
-run. The top has been
-synthesized on the fixed RTL but not laid out, and no rev B database of
-either level exists. The SIGNOFF PASS of the slice in runs/slice_eco_trim.rst
-was of the RTL before the covariance fix, on a database that was lost with
-its machine. The figures of the slice and the top below, unless a row says
-otherwise, are of the layouts built on the RTL before both fixes.
+The slice is laid out again on the fixed RTL by `make final-slice` from an
+empty folder (runs/slice_fixed.rst). The timing ECO's route of every signal
+net reached 0 violations after five passes, and a sign-off run on the
+database that it wrote is SIGNOFF OPEN with 26 checks passing: setup at SS
+misses by 25.9 ps at 30 of 39,300 endpoints, and 33 pins at SS are over the
+150 ps slew limit (31 loads of one 68-load data net, two inputs of the
+sequencer's split clock drivers). Hold, DRC, LVS, IR, routing, equivalence,
+clocks and the rest pass on it. The trim phase that follows the route
+failed on its first run, since its clock step delayed two whole branches
+of the tree, and was mended; on the same route it then read setup +3.0 ps
+and hold +2.9 / +2.8 ps at SS / FF, but its faster driver leaves the data
+net over the limit. The trimmed database has no sign-off run. The top has
+a timing ECO on its extracted route now, as the slice has, and a trial to
+global route on stand-in slice views read -24.5 ps with no overflow
+(runs/top_fixed.rst), but the top is not laid out on the fixed RTL, and no
+rev B database of either level exists. The SIGNOFF PASS of the slice in
+runs/slice_eco_trim.rst was of the RTL before the covariance fix, on a
+database that was lost with its machine. The figures of the top below,
+unless a row says otherwise, are of the layout built on the RTL before
+both fixes.
 
 The rev B flow of both levels now adds, resizes and moves cells only, with
 a guard that stops a phase on any missing rev A cell, and the top's rev B
@@ -103,9 +111,12 @@ Closed, on the RTL and layouts that each item names:
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- Both levels and both revisions on the fixed RTL: the slice's layout is
-  under way (runs/slice_fixed.rst), and the top and rev B wait for it.
-  Rev B has never been timed flat, since no rev B database exists.
+- Both levels and both revisions on the fixed RTL: the slice's sign-off
+  run on its route is OPEN on setup (-25.9 ps) and slew (one data net
+  needs a second driver, and two clock-buffer inputs are over 150 ps);
+  the trimmed database has no sign-off run (runs/slice_fixed.rst). The top
+  and rev B wait for the slice's views. Rev B has never been timed flat,
+  since no rev B database exists.
 - The top's timing at its last sign-off run (runs/top_trunk.rst): setup
   SS -247.5 ps (800 endpoints), held by the arbiter's select into the
   scaler, the slices' chain ports in functional mode and the input word
@@ -183,7 +194,9 @@ made at commit 3c3933d (runs/top_trunk.rst).
 The table gives each target against the measured result of both
 revisions, with the run record and commit that gave it. The cycle figures
 are of the current RTL; every layout figure is of a layout built on the
-RTL before the covariance and register-port fixes. Rev A of the slice
+RTL before the covariance and register-port fixes; the slice's layout on
+the fixed RTL has a sign-off run on its ECO route only (runs/slice_fixed.rst,
+section 3) and is not in the table. Rev A of the slice
 is this build after its timing ECO and trim (runs/slice_eco_trim.rst;
 built at commit 7aa82f1 up to the route, the ECO at 78af466, the trim at
 3b531ab and fea1c4a, SIGNOFF PASS with signoff 1.6d at the commit that
