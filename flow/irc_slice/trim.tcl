@@ -168,19 +168,27 @@ switch -- $phase {
         # Detailed route of the new nets
         # ====================================================================
 
-        route_with_access_retry 64 $report_dir/trim_drc.rpt
-        set violations [detailed_route_num_drvs]
-        utl::info FLW 87 "$violations router violations"
-        for {set round 0} {$round < 2 && $violations > 0} {incr round} {
-            set taken [clear_violation_nets $report_dir/trim_drc.rpt]
-            utl::warn FLW 123 "$violations violations left: wires of $taken nets taken off, call run again"
+        # With no new cell and no net without its wires, the flavour swaps
+        # keep every wire, and the router is not called: on the fixed RTL's
+        # route it took 8.5 minutes and 44.5 GB for a third of its first
+        # pass over the whole slice, on a route that nothing had changed
+        if {[llength $fresh] || $taken} {
             route_with_access_retry 64 $report_dir/trim_drc.rpt
             set violations [detailed_route_num_drvs]
             utl::info FLW 87 "$violations router violations"
-        }
-        if {$violations > 0} {
-            write_db $build_dir/7_eco_trim_failed.odb
-            utl::error FLW 121 "the trim's route ends with $violations violations"
+            for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+                set taken [clear_violation_nets $report_dir/trim_drc.rpt]
+                utl::warn FLW 123 "$violations violations left: wires of $taken nets taken off, call run again"
+                route_with_access_retry 64 $report_dir/trim_drc.rpt
+                set violations [detailed_route_num_drvs]
+                utl::info FLW 87 "$violations router violations"
+            }
+            if {$violations > 0} {
+                write_db $build_dir/7_eco_trim_failed.odb
+                utl::error FLW 121 "the trim's route ends with $violations violations"
+            }
+        } else {
+            utl::info FLW 139 "no new cell and no net without wires: the route is kept as it is"
         }
         write_db $build_dir/7_eco_trim.odb
         log_step detailed_route
