@@ -53,11 +53,18 @@ the views of an earlier slice.
                                                        4.4 GB
    ==========================  ======================  ======================
 
+The trial's detailed route (8 threads, beside the slice's sign-off run)
+was stopped in its first pass to free memory for the slice's trim, so
+the trial has no routed figure.
+
 The tree (flow/irc_top/clock.tcl and trunk.tcl): the hub head took 13
 delay stages, 39 branches 267 delay buffers and 463 leaves 82, to a target
 of 776.1 ps; the slices' pins stand at 372.2 to 381.5 ps against their
 target of 381.5 ps, which is the target less the slice's register latency
-of 394.6 ps that clock.tcl takes from an earlier slice. The top's chain of
+of 394.6 ps that clock.tcl takes from an earlier slice. On the slice's
+ECO route on the fixed RTL, ``scripts/clock_report.tcl`` (SS, extracted)
+reads its flops at 274.7 to 431.2 ps, mean 385.8 ps, and its SRAMs at
+329.5 to 418.3 ps; the constant is to follow the final database's mean. The top's chain of
 8,977 flops was restitched by arrival, from 771.7 to 858.2 ps.
 
 At its start, the trial of the repair phase below (placement estimates
