@@ -174,10 +174,34 @@ With the change of section 2 the trim (``make final-slice``, commit
    [RSZ-0033] No hold violations found.
    [FLW-0081] 82 instances new, resized or moved, 0 new, 0 nets joined or rebuilt
 
-The data net's driver went from the R to the SL flavour, which left 24 of
-its loads over 150 ps at SS; the net needs a second driver, which the
-trim does not add. The trim then ran the router over the unchanged route
-(no net had lost its wires).
+On the route's SPEF, with the trim's changed nets on placement
+estimates, the data net's driver went from the R to the SL flavour and
+left 24 of its loads over 150 ps at SS. The trim then called the router
+over the unchanged route (no net had lost its wires), which had taken a
+third of its first pass over the whole slice in 8.5 minutes at 44.5 GB
+when it was stopped. The trim now keeps the route as it is when it adds
+no cell and takes no net's wires (FLW-0139, commit cc71aa5), and
+``make final-slice`` ran the trim (8.1 min, 5.7 GB), the finish (7.9 min)
+and the swap (7.4 min) phases:
+
+.. code-block:: text
+
+   eco_final  func_SS   setup  3.4 ps  hold -6.9 ps  slew misses 2  worst slew slack -19.0 ps
+   eco_final  func_TT   setup 56.3 ps  hold -4.9 ps  slew misses 2
+   eco_final  func_FF   setup 84.1 ps  hold -4.9 ps  slew misses 2
+   [FLW-0127] 83 flavour swaps and 2 leaf swaps kept
+   eco_swap   func_SS   setup  3.4 ps  hold  2.5 ps  slew misses 2  worst slew slack -19.0 ps
+   eco_swap   func_TT   setup 56.3 ps  hold  4.3 ps  slew misses 2
+   eco_swap   func_FF   setup 84.1 ps  hold  2.0 ps  slew misses 2
+   eco_swap   shift     hold 22.4 / 11.8 / 6.2 ps at SS / TT / FF
+
+The trim read 24 of the data net's loads still over the limit with the
+SL driver; on the finish phase's extraction none is, at any corner. The
+two slew misses left are the split clock drivers' inputs (169.0 and
+166.4 ps at SS). Hold read 9 to 10 ps worse on the new
+extraction than the trim had read with its swapped cells' nets on
+placement estimates, and the swap phase, which times on the extracted
+parasitics alone, brought it back.
 
 5 Not run
 =========
