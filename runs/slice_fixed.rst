@@ -203,7 +203,42 @@ extraction than the trim had read with its swapped cells' nets on
 placement estimates, and the swap phase, which times on the extracted
 parasitics alone, brought it back.
 
-5 Not run
+5 Timing checks of the final database
+=====================================
+
+``signoff run signoff/irc_slice.toml --only slack,electrical,clocks -j 6``
+with an output folder of its own (signoff 1.6d, at commit d9b4b91 with
+the slice's slack row taken out of signoff/pending), on the swap phase's
+database and the finish phase's SPEF:
+
+.. code-block:: text
+
+   FAIL  slack       34 of 36 items passed
+         hold/func/FF:  -0.001755 ns, in_data[58] to in_data_q[58]_reg/D;
+                        5 of 39300 endpoints miss, by 0.003919 ns in all
+         hold/shift/FF: the same
+   OPEN  electrical  7 of 13 items passed
+         slew/func/SS: 2 pins over; clkbuf_1_1_0_u_seq.seq_clk_split3/A 0.169 ns,
+                       clkbuf_1_1_0_u_seq.seq_clk_split2/A 0.1663 ns
+         slew/func/TT: 2 pins over (0.1667, 0.1639 ns)
+         slew/func/FF: 6 pins over; the two above (0.1676, 0.1648 ns) and
+                       clkbuf_leaf_27 to _30_u_cov.u_clock_gate.gated_clk/A
+                       (0.1535 to 0.1574 ns)
+         (shift: the same pins)
+
+The clocks check had not given its verdict when this record was written.
+Setup passes at every corner. Sign-off reads hold at FF 3.8 ps worse than
+the swap phase's +2.0 ps, at five input registers; the swap's guard of 2 ps (set when the two differed by
+1.0 ps, runs/slice_eco_trim.rst) does not cover it. The slack row is back
+in signoff/pending with these figures.
+
+The views (``make abstract-slice``, one corner a session) and the GDS
+(``make gds-slice``) of this database are written. The top has not been
+built on them.
+
+6 Not run
 =========
 
-The views and the sign-off run of the final database.
+The full sign-off run of the final database (the checks other than
+slack, electrical and clocks ran on the route phase's database, section
+3), the top on the final views, and rev B of both levels.

@@ -51,9 +51,13 @@ misses by 25.9 ps at 30 of 39,300 endpoints, and 33 pins at SS are over the
 sequencer's split clock drivers). Hold, DRC, LVS, IR, routing, equivalence,
 clocks and the rest pass on it. The trim phase that follows the route
 failed on its first run, since its clock step delayed two whole branches
-of the tree, and was mended; on the same route it then read setup +3.0 ps
-and hold +2.9 / +2.8 ps at SS / FF, but its faster driver leaves the data
-net over the limit. The trimmed database has no sign-off run. The top has
+of the tree, and was mended; `make final-slice` then ran through. On the
+final database the sign-off's slack, electrical and clocks checks (run
+alone) read setup met at every corner, hold at FF -1.76 ps at five input
+registers (the flow's last swap read +2.0 ps), and two clock-buffer inputs
+of the sequencer over 150 ps (at FF four leaf-buffer inputs of the
+covariance unit's gated clock too); the other checks have not
+run on it. Its views and GDS are written. The top has
 a timing ECO on its extracted route now, as the slice has, and a trial to
 global route on stand-in slice views read -24.5 ps with no overflow
 (runs/top_fixed.rst), but the top is not laid out on the fixed RTL, and no
@@ -111,12 +115,12 @@ Closed, on the RTL and layouts that each item names:
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- Both levels and both revisions on the fixed RTL: the slice's sign-off
-  run on its route is OPEN on setup (-25.9 ps) and slew (one data net
-  needs a second driver, and two clock-buffer inputs are over 150 ps);
-  the trimmed database has no sign-off run (runs/slice_fixed.rst). The top
-  and rev B wait for the slice's views. Rev B has never been timed flat,
-  since no rev B database exists.
+- Both levels and both revisions on the fixed RTL: the slice's final
+  database misses hold at FF by 1.76 ps at five input registers and the
+  slew limit at two clock-buffer inputs (six at FF), and has had only
+  the slack, electrical and clocks checks (runs/slice_fixed.rst). The top
+  is not built on its views, and no rev B exists. Rev B has never been
+  timed flat.
 - The top's timing at its last sign-off run (runs/top_trunk.rst): setup
   SS -247.5 ps (800 endpoints), held by the arbiter's select into the
   scaler, the slices' chain ports in functional mode and the input word
