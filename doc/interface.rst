@@ -234,9 +234,11 @@ not raise ``reg_req`` again before ``reg_ack`` has fallen.
 
 The latencies below count rising ``reg_clk`` edges. They hold while the core
 domain is out of reset and past its wait after a reset (section 6.1), and
-provided that the ``reg_clk`` period is longer than four ``core_clk`` periods
-and at most 20 ns, as it is at the rated clocks. ``reg_clk`` may stop while
-``reg_req`` and ``reg_ack`` are low.
+provided that the ``reg_clk`` period is longer than four and at most 21
+``core_clk`` periods (19.8 ns at the rated ``core_clk`` of 943 ps; the rated
+``reg_clk`` of 10 ns is 10.6 periods). The same limits hold for the waits
+after a core reset in sections 6.1 and 6.3, which count ``core_clk`` cycles.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low.
 
 .. table:: Register port latencies
 
@@ -355,8 +357,8 @@ one edge. The events below apply to ``core_rst_n`` on ``core_clk`` and to
    Register access, core side        Not served from the 4th edge after core_rst_n
                                      falls. Served again from the 35th edge after
                                      core_rst_n rises, after a wait of 32 core_clk
-                                     cycles, provided that the reg_clk period is at
-                                     most 20 ns
+                                     cycles, provided that the reg_clk period is
+                                     within the limits of section 4.2
    ``reg_ack``                       Low from the 3rd reg_clk edge after reg_rst_n falls
    ``reg_rdata``                     0 from the 4th reg_clk edge after reg_rst_n falls
    Register port, reg_clk side       First request taken at the 6th reg_clk edge after
@@ -409,6 +411,8 @@ Either reset may be applied alone. Its effect is given below.
                  scaler, and every register (reset values of     core_clk edge after core_rst_n
                  section 4.3)                                    rises, and reg_ack rises at the
                                                                  3rd reg_clk edge after that
+                                                                 (reg_clk period as in section
+                                                                 4.2)
    reg_rst_n     The reg_clk side of the register port. The      The core domain, every register
                  request is dropped, reg_ack is low and          and every slot
                  reg_rdata is 0

@@ -99,10 +99,42 @@ fix it set the flops that existed then; ``pending`` and ``heartbeat`` were
 added to it with the fix. The register unit bench (6 seeds) and the other
 ten top bench runs pass.
 
-3 Not run
+3 Register port clock limits
+============================
+
+The register port's waits after a core reset count ``core_clk`` cycles,
+so its ``reg_clk`` limit is stated in ``core_clk`` periods (Timis-IRC
+interface, section 4.2: longer than four and at most 21, 19.8 ns at
+943 ps). It was derived from ``rtl/irc_regs.sv``; no simulation at the
+limit was run. Core edges are counted from ``core_rst_n``'s change, P is
+the ``reg_clk`` period and C the ``core_clk`` period.
+
+- Serve at the 35th edge. ``heartbeat_first`` takes the synchronized
+  heartbeat at the 6th edge after the rise (the value sampled at the 4th);
+  ``reg_clk_running`` is set two edges after the first sample that
+  differs. With a ``reg_clk`` edge just before the 4th core edge, the next
+  comes P later, so the serve stays at the 35th edge while
+  4C + P + C (one synchronizer edge) + 2C <= 34C, that is P <= 27C.
+  A longer period moves the serve, and from about 31C also ``reg_ack``.
+- ``read_data`` steady under a late acknowledge. ``read_data`` changes only
+  at a serve. An acknowledge served at the 3rd edge after the fall is
+  cleared at the 4th, and the ``reg_clk`` side loads ``reg_rdata`` two
+  ``reg_clk`` edges after the first edge that samples it, so by
+  F + 4C + 2P, or F + 5C + 2P with the one edge that a pin change in a
+  setup window adds at the fall. The next serve is the 35th edge after a
+  rise 16 cycles later, F + 51C. So 5C + 2P < 51C, that is P < 23C.
+
+The second bounds the limit. 21 periods leave four core_clk periods of
+the two reg_clk periods on it and six periods on the first, and hold at
+every core_clk period; at the rated clocks (943 ps and 10 ns) P is 10.6C.
+The earlier limit of 20 ns is 21.2 periods at 943 ps but 33 at 600 ps,
+past both bounds.
+
+4 Not run
 =========
 
-The fixed RTL has not been through the sign-off's gate-level bench runs,
-equivalence or layout at either level yet. The register port's new crossing
+The slice's layout, gate-level bench runs and equivalence on the fixed RTL
+are in run record slice_fixed. The top's have not run on it. The register
+port's new crossing
 (``u_regs.heartbeat_reg``) is listed in both top configurations, and the
 crossings check has not run on it.
