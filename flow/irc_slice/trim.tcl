@@ -89,6 +89,74 @@ proc split_slow_clock_loads {master} {
     return $buffers
 }
 
+# Worst slack (ps) of one kind (max or min) over every endpoint and scene
+proc worst_slack {kind} {
+    set worst 1e6
+    foreach end [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [$end slack] * 1e12)}]
+    }
+    return $worst
+}
+
+# A tree cell's clock input over the slew limit keeps its driver (FLW-0138),
+# but the net's driver can take the next faster flavour, which has the same
+# footprint and pins and drives harder, so the route stays. Such a swap
+# moves the clock of every register below the net, so it is judged on the
+# worst setup and hold of the whole block: it stays if the worst slew on the
+# net falls by at least 0.5 ps and the worst hold and setup stay at or above
+# their floors (or at what they were, if lower). On the fixed RTL's final
+# database two inputs of the sequencer's split clock drivers read 169.0 and
+# 166.3 ps at SS, and four leaf-buffer inputs of the covariance unit's gated
+# clock 153.5 to 157.4 ps at FF (runs/slice_fixed.rst); the tree's buffers
+# are of the L flavour (clock.tcl). Returns the number of swaps kept.
+proc trim_clock_slews {hold_floor setup_floor} {
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach name [slew_miss_pins] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+        set net [$pin net]
+        if {$net eq "NULL" || $net eq ""} continue
+        set dbnet [sta::sta_to_db_net $net]
+        if {[$dbnet getSigType] ne "CLOCK"} continue
+        foreach iterm [$dbnet getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] $dbnet
+            }
+        }
+    }
+    set kept 0
+    dict for {name dbnet} $drivers {
+        set inst [$block findInst $name]
+        set old [[$inst getMaster] getName]
+        set new [flavour_step $old faster]
+        if {$new eq ""} {
+            utl::info FLW 140 "clock driver $name ($old) of [$dbnet getName] has no faster flavour"
+            continue
+        }
+        set loads [get_pins -quiet -of_objects [get_nets [$dbnet getName]] -filter "direction==input"]
+        if {![llength $loads]} continue
+        set slew_before  [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        set hold_before  [worst_slack min]
+        set setup_before [worst_slack max]
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        set slew_after  [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+        set hold_after  [worst_slack min]
+        set setup_after [worst_slack max]
+        set keep [expr {$slew_after <= $slew_before - 0.5 && $hold_after >= min($hold_floor, $hold_before)
+                        && $setup_after >= min($setup_floor, $setup_before)}]
+        utl::info FLW 141 [format "clock driver %s %s -> %s %s: slew %.1f -> %.1f ps, worst hold %.1f -> %.1f ps, worst setup %.1f -> %.1f ps" \
+            $name $old $new [expr {$keep ? "kept" : "undone"}] $slew_before $slew_after $hold_before $hold_after \
+            $setup_before $setup_after]
+        if {$keep} {
+            incr kept
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster $old]
+        }
+    }
+    return $kept
+}
+
 switch -- $phase {
     trim {
         read_db $build_dir/7_eco_routed.odb
@@ -114,6 +182,8 @@ switch -- $phase {
         # the end of a 74 um branch of a 19-load net whose driver is already
         # the largest and fastest buffer, so the pin gets a driver of its own
         set clock_buffers [split_slow_clock_loads BUFx12f_ASAP7_75t_R]
+        set clock_swaps [trim_clock_slews 3.0 3.0]
+        utl::info FLW 142 "$clock_swaps clock drivers with a faster flavour"
         log_step clock
 
         # ====================================================================
@@ -215,16 +285,19 @@ switch -- $phase {
         define_mode_scenes $sdcs $liberty routed
         set places [cell_places]
         log_step load
-        # Sign-off read this session's database 1.0 ps worse on hold at FF
-        # and 0.9 ps better on setup at SS (runs/slice_eco_trim.rst), so the
-        # guards stand at 2 ps of hold and 1 ps of setup here
+        # Sign-off read this session's database 0.9 ps better on setup at SS
+        # (runs/slice_eco_trim.rst), and on the fixed RTL 3.8 ps worse on
+        # hold at FF at five input registers, where this session read +2.0
+        # ps (runs/slice_fixed.rst). Hold misses are worked on up to 6 ps,
+        # and the floors stand at 2 ps of hold and 1 ps of setup.
         set kept [trim_flavours max 3.0 2.0]
-        incr kept [trim_flavours min 2.0 1.0]
+        incr kept [trim_flavours min 6.0 1.0]
         set leaves [trim_leaves max 3.0 2.0]
-        incr leaves [trim_leaves min 2.0 1.0]
+        incr leaves [trim_leaves min 6.0 1.0]
         incr kept [trim_flavours max 3.0 2.0]
-        incr kept [trim_flavours min 2.0 1.0]
+        incr kept [trim_flavours min 6.0 1.0]
         incr kept [trim_slews 2.0]
+        incr kept [trim_clock_slews 2.0 1.0]
         utl::info FLW 127 "$kept flavour swaps and $leaves leaf swaps kept"
         set changed [changed_cells $places]
         utl::info FLW 81 "[llength $changed] instances with a new flavour"
