@@ -236,9 +236,118 @@ The views (``make abstract-slice``, one corner a session) and the GDS
 (``make gds-slice``) of this database are written. The top has not been
 built on them.
 
-6 Not run
+7 The build again on a new machine
+==================================
+
+The build folder of sections 1 to 5 was lost with its machine. ``make
+final-slice`` built the slice again from an empty folder on a new machine
+of the same kind (15 cores, 47 GB, 24 GB of swap), at commit a04bdc5 up to
+the ECO's route and commit f5fd536 from the trim on. At the same
+thread counts every stage repeated the figures of sections 1 and 2
+exactly:
+
+.. table:: Stages of the build on the new machine
+
+   ===========================  ========================  ===========  ========
+   Stage                        Figures                   Wall time    Peak
+   ===========================  ========================  ===========  ========
+   Synthesis, cells             170,606                   about 3 min
+   Floorplan                                              0.4 min      1.2 GB
+   Placement                    -46.0 / -46.0             12.0 min     2.1 GB
+   Tree, repaired               -81.0 / -3,937.1          15.4 min     3.2 GB
+   Global route, repaired       -27.9 / -3,713.0          31.6 min     4.9 GB
+   Detailed route, violations   32,042, 3,549, 2,162,     73.5 min     48.9 GB
+   after each pass              11, 3, 3, 0
+   Fill and extraction          -36.4 / -2,120.0          3.8 min      3.1 GB
+   ECO start, extracted         setup -39.4, hold -50.8   with the
+   (SS)                         (TT -48.2, FF -45.4)      repair
+   ECO repair, legalized        setup +5.0, hold +6.2 /   11.8 min     5.8 GB
+                                +7.1 / +6.0 (SS/TT/FF)
+   Cells new, resized or moved  997
+   ECO route, violations        31,006, 1,985, 832, 11,   83.9 min     49.0 GB
+   after each pass              0
+   ECO route, extracted (SS)    setup -25.9, hold +2.9    with the
+                                (FF hold +0.8), 33 slew   route
+                                misses
+   Trim                         80 flavour and 3 leaf     5.3 min      5.7 GB
+                                swaps, 82 cells, no
+                                router call (FLW-0139)
+   Finish, extracted (SS)       setup +3.4, hold -6.9     7.2 min      5.0 GB
+                                (TT -4.9, FF -4.9)
+   Swap (SS)                    setup +3.3, hold +6.4     12.9 min     5.0 GB
+                                (TT +6.4, FF +3.0);
+                                241 flavour and 16 leaf
+                                swaps, 254 cells
+   ===========================  ========================  ===========  ========
+
+The detailed route took 73.5 minutes against 118.6 for the same seven
+passes in section 1, with nothing else running on the machine.
+
+WNS and TNS in ps at SS in functional mode, from each stage's own report;
+wall time and peak resident memory from ``/usr/bin/time`` (GB of 10^9
+bytes). Up to the ECO's route the figures equal those of sections 1 and 2
+and of section 4's route. From the trim on the commit differs: the trim
+gives a clock net's driver a faster flavour where a tree cell's clock
+input misses its slew limit (FLW-0140 to FLW-0142), and the swap phase
+works on hold up to 6 ps in place of 2 ps, since sign-off read hold at FF
+3.8 ps worse than the swap phase in section 5. The clock step found the
+root net's driver, ``clkbuf_0_u_seq.seq_clk``, already a BUFx24 of the
+fastest flavour (FLW-0140), and changed nothing.
+
+.. code-block:: text
+
+   eco_swap   func_SS   setup  3.3 ps  hold  6.4 ps  slew misses 2  worst slew slack -19.0 ps
+   eco_swap   func_TT   setup 56.3 ps  hold  6.4 ps  slew misses 2  worst slew slack -14.4 ps
+   eco_swap   func_FF   setup 84.1 ps  hold  3.0 ps  slew misses 2  worst slew slack -12.0 ps
+   eco_swap   shift     hold 19.3 / 11.8 / 6.2 ps at SS / TT / FF
+
+Views (``make abstract-slice``, one corner a session) and the GDS (``make
+gds-slice``) were written from this database.
+
+Timing checks alone (``signoff run signoff/irc_slice.toml --only
+slack,electrical,clocks -j 6``, own output folder, at commit f5fd536):
+
+.. code-block:: text
+
+   FAIL  slack       36 of 37 items passed
+         pending/*: nothing fails under the pending row irc_slice:slack: remove the row
+   OPEN  electrical  7 of 13 items passed
+         slew/func/SS: clkbuf_1_1_0_u_seq.seq_clk_split3/A 0.169 ns, split2/A 0.1663 ns
+         slew/func/TT: the same pins, 0.1667 and 0.1639 ns
+         slew/func/FF: the same pins, 0.1676 and 0.1648 ns, and
+                       clkbuf_leaf_27 to _30_u_cov.u_clock_gate.gated_clk/A, 0.1535 to 0.1574 ns
+         (shift: the same pins)
+   PASS  clocks      10 of 10 items passed
+   figures: period_ns=0.943 setup_slack_ns=0.003375 hold_slack_ns=0.001602
+
+Setup and hold pass at every corner in both modes (setup +3.4 ps, hold
++1.6 ps), so the slack row left signoff/pending. Sign-off reads hold at FF
+1.4 ps worse than the swap phase's +3.0 ps.
+
+``scripts/clock_report.tcl`` on this database (SS, extracted) reads the
+flops at 274.7 to 431.2 ps, mean 385.4 ps, and the SRAMs at 329.5 to
+418.3 ps, mean 397.6 ps: the mean that the top's tree balances to
+(``slice_register_latency`` in flow/irc_top/clock.tcl) stands.
+
+8 The root net's slew
+=====================
+
+The two pins over 150 ps at every corner are the inputs of two copies of
+the first-level buffer ``clkbuf_1_1_0_u_seq.seq_clk``, which the tree's net
+split (``split_wide_clock_nets``, flow/lib/clock.tcl) made and hung on the
+parent net, the root net ``clknet_0_u_seq.seq_clk``. A probe of the tree
+stage's database read that net's driver, a BUFx24 at (137.9, 59.4) um,
+driving eight first-level buffers and copies spread over x 42 to 234 um and
+y 22 to 110 um; ``split2`` stands at (228.2, 87.5) and ``split3`` at
+(227.4, 109.9) um, at the far end of the net. A faster flavour does not
+exist for the driver, and a flavour swap of the copies gained about 3 ps
+of slew on placement estimates in a scratch session while it moved hold
+by about 11 ps. The mend is a split of the root net itself at the tree
+stage, so that no driver of the tree carries the whole spread; it changes
+the tree and every stage after it, and has not been made.
+
+9 Not run
 =========
 
-The full sign-off run of the final database (the checks other than
-slack, electrical and clocks ran on the route phase's database, section
-3), the top on the final views, and rev B of both levels.
+The views were written, but the top has not been built on them in this
+record, and rev B of both levels has not been built on the current RTL.

@@ -171,17 +171,20 @@ switch -- $phase {
         set places [cell_places]
         set_wire_model
         set_routing_layers -signal $signal_layers -clock $clock_layers
-        global_route -start_incremental
         est::set_parasitics_src placement
 
+        # Every flavour swap, and every swap tried and taken back, is made
+        # with no incremental global route open. The global router's end of
+        # an incremental route takes the wires of each net whose cells
+        # changed while it was open, a flavour swap among them: on the fixed
+        # RTL's route that left 222 nets of swapped cells without wires, and
+        # the trim, which counted only the wires that it took itself, kept
+        # the route as it was (runs/slice_fixed.rst, section 9)
+
         # ====================================================================
-        # Clock pins over the slew limit
+        # Clock drivers over the slew limit
         # ====================================================================
 
-        # The full route of the repair phase leaves an SRAM's clock buffer at
-        # the end of a 74 um branch of a 19-load net whose driver is already
-        # the largest and fastest buffer, so the pin gets a driver of its own
-        set clock_buffers [split_slow_clock_loads BUFx12f_ASAP7_75t_R]
         set clock_swaps [trim_clock_slews 3.0 3.0]
         utl::info FLW 142 "$clock_swaps clock drivers with a faster flavour"
         log_step clock
@@ -214,23 +217,32 @@ switch -- $phase {
         # Changes that need wires
         # ====================================================================
 
+        global_route -start_incremental
+        # The full route of the repair phase leaves an SRAM's clock buffer at
+        # the end of a 74 um branch of a 19-load net whose driver is already
+        # the largest and fastest buffer, so the pin gets a driver of its own
+        set clock_buffers [split_slow_clock_loads BUFx12f_ASAP7_75t_R]
         # The setup misses left lie behind chains of up to six hold buffers
         # of the SL flavour with 30 ps or more of hold to spare: one buffer
         # of each chain goes. The hold misses left get hold buffers, with a
         # 1 ps margin over sign-off's reading of the trimmed database.
         set merged [remove_chain_buffers 3.0 3.0]
         repair_timing -hold -hold_margin 1.0 -max_buffer_percent 0.05 -skip_pin_swap -skip_gate_cloning
-        incr kept [trim_flavours max 3.0 3.0]
-        incr kept [trim_flavours min 2.0 3.0]
         set fresh [legalize_new $places {30 30}]
-        set changed [changed_cells $places]
-        utl::info FLW 81 "[llength $changed] instances new, resized or moved, [llength $fresh] new, [llength $merged] nets joined or rebuilt"
-        write_cell_names $changed $build_dir/trim_changed.txt
         set taken [destroy_net_wires $fresh]
         incr taken [destroy_named_wires $merged]
         utl::info FLW 82 "wires of $taken nets taken off"
         global_route -end_incremental -congestion_report_file $report_dir/trim_congestion.rpt
+
+        # Flavour swaps after the new cells, with the incremental route closed
+        incr kept [trim_flavours max 3.0 3.0]
+        incr kept [trim_flavours min 2.0 3.0]
+        set changed [changed_cells $places]
+        utl::info FLW 81 "[llength $changed] instances new, resized or moved, [llength $fresh] new, [llength $merged] nets joined or rebuilt"
+        write_cell_names $changed $build_dir/trim_changed.txt
         report_scenes trim_legal $report_dir
+        set bare [nets_without_wires]
+        utl::info FLW 143 "[llength $bare] nets of two or more pins without wires"
         write_db $build_dir/7_eco_trim_placed.odb
         log_step legalize
 
@@ -242,7 +254,7 @@ switch -- $phase {
         # keep every wire, and the router is not called: on the fixed RTL's
         # route it took 8.5 minutes and 44.5 GB for a third of its first
         # pass over the whole slice, on a route that nothing had changed
-        if {[llength $fresh] || $taken} {
+        if {[llength $fresh] || $taken || [llength $bare]} {
             route_with_access_retry 64 $report_dir/trim_drc.rpt
             set violations [detailed_route_num_drvs]
             utl::info FLW 87 "$violations router violations"
@@ -267,6 +279,7 @@ switch -- $phase {
         # The trimmed and routed database, filled and extracted in a session
         # of its own, so that the extracted parasitics are the only ones read
         read_db $build_dir/7_eco_trim.odb
+        require_wires
         set_cell_rules
         check_antennas -report_file $report_dir/trim_antenna.rpt
         finish_eco $build_dir $report_dir $sdcs $liberty
@@ -279,6 +292,7 @@ switch -- $phase {
         # A last pass of flavour and leaf swaps on the extracted route keeps
         # every wire; the parasitics stay those of the finish phase.
         read_db $build_dir/7_eco_finished.odb
+        require_wires
         set_cell_rules
         set ::clock_tree_built 1
         read_spef -name routed $build_dir/7_eco_finished.spef

@@ -305,6 +305,29 @@ proc destroy_named_wires {names} {
     return $taken
 }
 
+# Signal and clock nets of two or more pins that have no wires, by name
+proc nets_without_wires {} {
+    set bare {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend bare [$net getName]
+        }
+    }
+    return $bare
+}
+
+# Stops the session (FLW-0144) when a net of two or more pins has no wires:
+# extraction would give it no parasitics and the GDS would leave it open
+proc require_wires {} {
+    set bare [nets_without_wires]
+    if {[llength $bare]} {
+        utl::error FLW 144 "[llength $bare] nets of two or more pins without wires, first [lrange $bare 0 4]"
+    }
+    utl::info FLW 145 "every net of two or more pins has wires"
+}
+
 # New cells go to the nearest free site within reach (um, {x y}), every
 # other cell locked; returns the new cells
 proc legalize_new {places reach} {
