@@ -218,6 +218,10 @@ abstract-slice:  $(SLICE)/irc_slice.lef
 # ============================================================================
 
 TOP_SETUP := flow/irc_top/setup.tcl $(FLOW_LIB)
+# The slice's timing views, which every timed stage of the top reads: a
+# change of them alone leaves the floorplan's database as it was, so each
+# such stage's stamp names them too
+SLICE_TIMING = $(wildcard $(SLICE)/irc_slice_*.lib)
 
 # Thread counts of the top's stages, pinned as the slice's are; the
 # detailed route took 17.5 GB at 12 (runs/top_trunk.rst)
@@ -244,19 +248,19 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call TIMED,$(TOP)/logs/2_floorplan.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/floorplan.tcl 2>&1 | tee $(TOP)/logs/2_floorplan.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/place: $(TOP)/2_floorplan.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/place.tcl $(TOP_FUNC))
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_TIMING) $(TOP_SETUP) flow/irc_top/place.tcl $(TOP_FUNC))
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call TIMED,$(TOP)/logs/3_place.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/place.tcl 2>&1 | tee $(TOP)/logs/3_place.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/cts: $(TOP)/3_place.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) $(CLOCK_LIB) flow/irc_top/clock.tcl flow/irc_top/restitch.tcl flow/irc_top/trunk.tcl $(TOP_FUNC) $(TOP_SHIFT))
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_TIMING) $(TOP_SETUP) $(CLOCK_LIB) flow/irc_top/clock.tcl flow/irc_top/restitch.tcl flow/irc_top/trunk.tcl $(TOP_FUNC) $(TOP_SHIFT))
 
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call TIMED,$(TOP)/logs/4_cts.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/clock.tcl 2>&1 | tee $(TOP)/logs/4_cts.log | grep -E 'FLW|ERROR'
 
 $(TOP)/stamps/global_route: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/route.tcl $(TOP_FUNC))
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_TIMING) $(TOP_SETUP) flow/irc_top/route.tcl $(TOP_FUNC))
 
 $(TOP)/5_global_route.odb: $(TOP)/stamps/global_route
 	$(call TIMED,$(TOP)/logs/5_global_route.log) $(call OPENROAD_AT,$(T_TOP)) flow/irc_top/route.tcl 2>&1 | tee $(TOP)/logs/5_global_route.log | grep -E 'FLW|ERROR'
@@ -273,7 +277,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 # and parasitics again in place. Each phase leaves a marker in phases/, as
 # the slice's do.
 $(TOP)/stamps/final: $(TOP)/5_route.odb FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TOP_SETUP) flow/irc_top/final.tcl flow/irc_top/eco.tcl flow/lib/revb.tcl $(TOP_FUNC) $(TOP_SHIFT))
+	$(call stamp,$(filter-out FORCE,$^) $(SLICE_TIMING) $(TOP_SETUP) flow/irc_top/final.tcl flow/irc_top/eco.tcl flow/lib/revb.tcl $(TOP_FUNC) $(TOP_SHIFT))
 
 TOP_PHASES := $(TOP)/phases
 

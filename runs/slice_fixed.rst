@@ -346,8 +346,48 @@ by about 11 ps. The mend is a split of the root net itself at the tree
 stage, so that no driver of the tree carries the whole spread; it changes
 the tree and every stage after it, and has not been made.
 
-9 Not run
-=========
+9 The trim's lost wires
+=======================
+
+A full sign-off run of the final database of section 7 (``signoff run
+signoff/irc_slice.toml -j 6 --record``, own output folder, commit
+cf78ab5) failed its LVS check before it ended:
+
+.. code-block:: text
+
+   FAIL  lvs  6 of 7 items passed
+         fail opens: 222 of 166879 nets open: in_data[118] (hold58086/A on M1
+         at 46.531 10.458 um does not reach port in_data[118]), in_data[232],
+         in_data[243], in_data[251], in_data[77] and 217 more
+
+design, bench, coverage, size, placement, structure, grid, equiv and
+crossings had passed; the run was stopped there, since its database was
+wrong. A scan of the databases (odb, every signal and clock net of two or
+more pins) found no net without wires on the ECO route's database
+(``7_eco_routed.odb``) and 222 on the trim's and on the final one: the
+nets of the cells that the trim had swapped to another flavour, and of
+cells whose swap it had tried and taken back. The cells kept their places
+and their pin shapes (the R, L and SL masters of a cell have the same
+LEF pins). The trim made its swaps while an incremental global route was
+open, and the global router's end of that route took the wires of every
+net whose cells had changed; the trim counted only the wires that it
+took off itself (0), and so kept the route as it was (FLW-0139) and left
+those nets open. The finish phase extracted them with no wires, so the
+timing figures of section 7 and of its sign-off check are of a database
+with 222 unrouted nets and do not stand. The swap phase, which opens no
+incremental route, took no wires.
+
+Mend (commit 7cafa41): the trim makes every flavour swap with no
+incremental route open, and opens one only for the changes that need
+wires (split clock loads, chain buffers, hold buffers); it counts the nets
+without wires after the route closes and calls the router for any
+(FLW-0143); the finish and swap phases stop when a net of two or more
+pins has no wires (``require_wires``, FLW-0144). That check failed on a
+copy of the old trim database (222 nets, exit 1) and passed on the ECO
+route's database (FLW-0145, exit 0).
+
+10 Not run
+==========
 
 The views were written, but the top has not been built on them in this
 record, and rev B of both levels has not been built on the current RTL.
