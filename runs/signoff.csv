@@ -5,10 +5,10 @@ irc_slice,core_area_um2,44584.4
 irc_slice,die_area_um2,45517.4
 irc_slice,excepted_endpoints,0
 irc_slice,exceptions,2
-irc_slice,hold_slack_ns,0.00185
+irc_slice,hold_slack_ns,0.003462
 irc_slice,period_ns,0.943
-irc_slice,power_mw,98.9791
-irc_slice,setup_slack_ns,-0.025915
+irc_slice,power_mw,98.986
+irc_slice,setup_slack_ns,0.002613
 irc_slice,synth_cells,170606
 irc_slice,timed_endpoints,79122
 irc_slice,wire_length_um,1.12218e+06

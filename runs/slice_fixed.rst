@@ -294,6 +294,11 @@ works on hold up to 6 ps in place of 2 ps, since sign-off read hold at FF
 root net's driver, ``clkbuf_0_u_seq.seq_clk``, already a BUFx24 of the
 fastest flavour (FLW-0140), and changed nothing.
 
+The finish and swap rows of the table, the swap phase's figures below, the
+timing checks alone and the clock report of this section are of a final
+database on which 222 nets had no wires (section 9); they do not stand,
+and section 10 gives those of the mended trim.
+
 .. code-block:: text
 
    eco_swap   func_SS   setup  3.3 ps  hold  6.4 ps  slew misses 2  worst slew slack -19.0 ps
@@ -386,8 +391,79 @@ pins has no wires (``require_wires``, FLW-0144). That check failed on a
 copy of the old trim database (222 nets, exit 1) and passed on the ECO
 route's database (FLW-0145, exit 0).
 
-10 Not run
+10 The final database with the mended trim
+===========================================
+
+``make final-slice abstract-slice gds-slice`` at commit 7cafa41 ran the
+trim, finish and swap phases again on the same ECO route (8 threads), then
+the views (one corner a session) and the GDS:
+
+.. code-block:: text
+
+   [FLW-0142] 0 clock drivers with a faster flavour
+   [FLW-0127] 80 flavour swaps and 3 leaf swaps kept
+   [FLW-0082] wires of 0 nets taken off
+   [FLW-0081] 82 instances new, resized or moved, 0 new, 0 nets joined or rebuilt
+   [FLW-0143] 0 nets of two or more pins without wires
+   [FLW-0139] no new cell and no net without wires: the route is kept as it is
+   trim   5.7 min, 6.0 GB
+   finish (FLW-0145: every net of two or more pins has wires), 4.8 min, 5.4 GB
+   eco_final  func_SS  setup  3.0 ps  hold 2.9 ps  slew misses 26  worst slew slack -19.0 ps
+   eco_final  func_TT  setup 55.7 ps  hold 6.2 ps  slew misses 23
+   eco_final  func_FF  setup 83.8 ps  hold 2.8 ps  slew misses 15
+   swap   5.5 min, 5.4 GB: 90 flavour and 6 leaf swaps, 96 cells
+   eco_swap   func_SS  setup  3.0 ps  hold 6.2 ps  slew misses 26  worst slew slack -19.0 ps
+   eco_swap   func_TT  setup 55.7 ps  hold 6.4 ps  slew misses 23
+   eco_swap   func_FF  setup 83.8 ps  hold 2.9 ps  slew misses 15
+   eco_swap   shift    hold 20.1 / 11.8 / 6.2 ps at SS / TT / FF
+
+The trim made the same 82 changes as in section 7, and with every wire
+kept the finish phase's extraction reads what the trim read. The data
+net of section 4 is back among the slew misses: its driver,
+``wire57973``, a BUFx16f that the trim took from the R to the SL
+flavour, leaves 24 of its 69 pins over 150 ps, which the earlier finish
+had not seen while the net had no wires.
+
+Full sign-off run (``signoff run signoff/irc_slice.toml -j 6 --record``,
+own output folder, signoff 1.6d, at commit 7cafa41 with the slack row
+out of signoff/pending; 45 minutes):
+
+.. code-block:: text
+
+   PASS design, bench, coverage, size, structure, placement, grid, equiv,
+        crossings, lvs (7 of 7), power, parasitics, slack (36 of 36), macros,
+        corners, ir, rtl, gatesim (22 of 22), exceptions, constrained,
+        clocks, sdc, mutants, drc, routing, goals
+   OPEN electrical  7 of 13 items passed
+        slew/func/SS: 26 pins over; worst clkbuf_1_1_0_u_seq.seq_clk_split3/A 0.169 ns,
+                      _240025_/B 0.1677 ns
+        slew/func/TT: 26 pins over; worst _240025_/B 0.1689 ns
+        slew/func/FF: 30 pins over; worst _240025_/B 0.1775 ns; the four
+                      clkbuf_leaf_27 to _30_u_cov.u_clock_gate.gated_clk/A, 0.1535 to 0.1574 ns
+        (shift: the same pins)
+   figures: setup_slack_ns=0.002613 hold_slack_ns=0.003462 power_mw=98.986
+            cell_area_um2=22988 wire_length_um=1.1222e+06 timed_endpoints=79122
+   SIGNOFF OPEN irc_slice (not signed off): 26 passed; open: electrical
+
+Setup passes by 2.6 ps and hold by 3.5 ps at every corner in both modes;
+DRC, LVS, IR, routing, equivalence and the clock checks pass. The slice is
+not signed off: 26 pins at SS and TT and 30 at FF are over the 150 ps slew
+limit, of three causes, each of which needs a driver split with new wires
+(the 69-pin data net, the tree's root net of section 8, and at FF the
+covariance unit's gated-clock leaf inputs). The trim splits only slow
+clock pins of registers and macros and keeps the route when it adds no
+cell, so it made none of them. The row irc_slice:electrical in
+signoff/pending carries these figures.
+
+``scripts/clock_report.tcl`` on this database (SS, extracted) reads the
+flops at 274.7 to 431.2 ps, mean 385.8 ps, and the SRAMs at 329.5 to
+418.3 ps, mean 397.6 ps. The top's tree balances to 385.4 ps
+(``slice_register_latency``, flow/irc_top/clock.tcl), 0.4 ps under this
+mean; the constant was left as it is.
+
+11 Not run
 ==========
 
-The views were written, but the top has not been built on them in this
-record, and rev B of both levels has not been built on the current RTL.
+A split of the three slow nets (with the router's run over the whole
+slice that it brings), rev B of both levels on this database, and the
+top on these views to sign-off.
