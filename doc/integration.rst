@@ -49,8 +49,10 @@ the views of the slice of run record slice_trim. The signed-off slice of
 run record slice_eco_trim kept the same outline, pins and abstract, and its
 hold at FF had 0.4 ps to spare, so hold at its input registers should be
 read in flat timing, which can read a block's hold a few ps worse than the
-block alone. Those views were lost with their machine, and the views of
-the slice on the current RTL are not written yet (section 10).
+block alone. Those views were lost with their machine. The views of the
+slice on the current RTL are written in the build folder from a final
+database that is not signed off: its slew check is open at 26 pins at SS
+(run record slice_fixed, section 10); they are not handed off (section 10 below).
 
 The SDC files are written by the timer from the project's constraints of
 each mode, with the clock tree propagated. The port budgets refer to the
@@ -473,9 +475,12 @@ once it has seen ``reg_clk`` run, so no access is performed from the
 flip-flops' power-up state (Timis-IRC interface, sections 4.2 and 6.2).
 
 The databases of the earlier builds were lost with their machine. The
-slice is being laid out again on the fixed RTL by make from an empty build
-folder (run record slice_fixed), and no view of it exists yet; the top has
-not been laid out on the fixed RTL.
+slice is laid out again on the fixed RTL by make from an empty build
+folder (run record slice_fixed): setup and hold pass with its other
+sign-off checks, and 26 pins at SS and 30 at FF miss the 150 ps slew
+limit, so it is not signed off. Its views are written in the build folder
+and not handed off; the top has not been laid out through sign-off on the
+fixed RTL.
 
 .. table:: Open items
 

@@ -43,29 +43,33 @@ the fix and passes after it. The RTL was frozen at commit cdbedc0
 also changed since, each for a timing report (design review C1 to C3).
 
 The slice is laid out again on the fixed RTL by `make final-slice` from an
-empty folder (runs/slice_fixed.rst). The timing ECO's route of every signal
-net reached 0 violations after five passes, and a sign-off run on the
-database that it wrote is SIGNOFF OPEN with 26 checks passing: setup at SS
-misses by 25.9 ps at 30 of 39,300 endpoints, and 33 pins at SS are over the
-150 ps slew limit (31 loads of one 68-load data net, two inputs of the
-sequencer's split clock drivers). Hold, DRC, LVS, IR, routing, equivalence,
-clocks and the rest pass on it. The trim phase that follows the route
-failed on its first run, since its clock step delayed two whole branches
-of the tree, and was mended; `make final-slice` then ran through. On the
-final database the sign-off's slack, electrical and clocks checks (run
-alone) read setup met at every corner, hold at FF -1.76 ps at five input
-registers (the flow's last swap read +2.0 ps), and two clock-buffer inputs
-of the sequencer over 150 ps (at FF four leaf-buffer inputs of the
-covariance unit's gated clock too); the other checks have not
-run on it. Its views and GDS are written. The top has
-a timing ECO on its extracted route now, as the slice has, and a trial to
-global route on stand-in slice views read -24.5 ps with no overflow
-(runs/top_fixed.rst), but the top is not laid out on the fixed RTL, and no
-rev B database of either level exists. The SIGNOFF PASS of the slice in
-runs/slice_eco_trim.rst was of the RTL before the covariance fix, on a
-database that was lost with its machine. The figures of the top below,
-unless a row says otherwise, are of the layout built on the RTL before
-both fixes.
+empty folder (runs/slice_fixed.rst; on the machine of section 7 every stage
+repeated its figures). Its final database (trim, finish and swap at commit
+7cafa41) has a full sign-off run that is SIGNOFF OPEN with 26 checks
+passing (runs/slice_fixed.rst, section 10): setup +2.6 ps and hold +3.5 ps
+at every corner in both modes, and LVS, DRC, IR, routing, equivalence,
+gate-level simulation, clocks and the rest pass. Only `electrical` is
+open: 26 pins at SS and TT and 30 at FF are over the 150 ps slew limit
+(24 loads of one 69-pin data net up to 177.5 ps at FF, the inputs of two
+split clock drivers at the far end of the tree's root net, and at FF four
+leaf-buffer inputs of the covariance unit's gated clock). Each needs a
+driver split with new wires, which the flow does not make yet. An earlier
+final database of the same route had 222 nets without wires, since the
+global router's end of an incremental route took the wires of every net
+whose cells the trim had swapped; sign-off's LVS found them open. The
+trim now swaps with no incremental route open, and the finish and swap
+phases stop on a net without wires (runs/slice_fixed.rst, section 9).
+The slice's views and GDS are written from the final database.
+
+The top is being laid out on these views (runs/top_fixed.rst, section 3);
+no rev B database of either level exists on the fixed RTL. The top's
+stamps now name the slice's timing views at every timed stage, since a
+change of the views alone had left the floorplan's database unchanged and
+the top went on from a placement timed on the earlier views. The SIGNOFF
+PASS of the slice in runs/slice_eco_trim.rst was of the RTL before the
+covariance fix, on a database that was lost with its machine. The figures
+of the top below, unless a row says otherwise, are of the layout built on
+the RTL before both fixes.
 
 The rev B flow of both levels now adds, resizes and moves cells only, with
 a guard that stops a phase on any missing rev A cell, and the top's rev B
@@ -116,11 +120,10 @@ Closed, on the RTL and layouts that each item names:
 Open, with their rows in [signoff/pending](signoff/pending):
 
 - Both levels and both revisions on the fixed RTL: the slice's final
-  database misses hold at FF by 1.76 ps at five input registers and the
-  slew limit at two clock-buffer inputs (six at FF), and has had only
-  the slack, electrical and clocks checks (runs/slice_fixed.rst). The top
-  is not built on its views, and no rev B exists. Rev B has never been
-  timed flat.
+  database misses the slew limit at 26 pins at SS and 30 at FF (its
+  other checks pass, runs/slice_fixed.rst, section 10); the top is being
+  built on its views and has no sign-off run on the fixed RTL; no rev B
+  exists. Rev B has never been timed flat.
 - The top's timing at its last sign-off run (runs/top_trunk.rst): setup
   SS -247.5 ps (800 endpoints), held by the arbiter's select into the
   scaler, the slices' chain ports in functional mode and the input word
@@ -198,9 +201,9 @@ made at commit 3c3933d (runs/top_trunk.rst).
 The table gives each target against the measured result of both
 revisions, with the run record and commit that gave it. The cycle figures
 are of the current RTL; every layout figure is of a layout built on the
-RTL before the covariance and register-port fixes; the slice's layout on
-the fixed RTL has a sign-off run on its ECO route only (runs/slice_fixed.rst,
-section 3) and is not in the table. Rev A of the slice
+RTL before the covariance and register-port fixes; the slice's final
+database on the fixed RTL has its own sign-off run (runs/slice_fixed.rst,
+section 10, figures in Status) and is not in the table. Rev A of the slice
 is this build after its timing ECO and trim (runs/slice_eco_trim.rst;
 built at commit 7aa82f1 up to the route, the ECO at 78af466, the trim at
 3b531ab and fea1c4a, SIGNOFF PASS with signoff 1.6d at the commit that
