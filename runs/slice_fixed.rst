@@ -461,9 +461,39 @@ flops at 274.7 to 431.2 ps, mean 385.8 ps, and the SRAMs at 329.5 to
 (``slice_register_latency``, flow/irc_top/clock.tcl), 0.4 ps under this
 mean; the constant was left as it is.
 
-11 Not run
+11 Rev B trim on this database
+==============================
+
+``make build/irc_slice_revb/7_revb_trim_placed.odb`` at commit 9250a5e
+(the trim phase of flow/irc_slice/revb.tcl, 6 threads, 14.2 min, 5.8 GB)
+on the final database of section 10, its SPEF and rev B's constraints
+(10 ps hold uncertainty, 100 ps slew limit on data nets):
+
+.. code-block:: text
+
+   trim_swapped  func_SS  setup  3.0 ps  hold  2.5 ps  slew misses 586  worst slew slack -69.0 ps
+   trim_swapped  func_FF  setup 83.8 ps  hold -2.1 ps  slew misses 130
+   [FLW-0127] 432 flavour swaps kept
+   repair_design: 343 slew violations, 325 buffers in 339 nets, 5 resized
+   repair_timing -hold: 24 endpoints, 13 hold buffers
+   [ERROR DPL-0036] (caught) output48918 and output48944 found no site
+   [FLW-0085] 2 resized cells found no site within reach and keep their rev A master
+   [FLW-0081] 783 instances new, resized or moved, 341 new, resized to another size or moved
+   [FLW-0082] wires of 264 nets taken off
+   trim_legal    func_SS  setup  3.0 ps  hold -3.6 ps  slew misses 212  worst slew slack -69.0 ps
+   trim_legal    func_TT  setup 55.7 ps  hold -4.3 ps  slew misses  24
+   trim_legal    func_FF  setup 83.8 ps  hold -4.8 ps  slew misses  22
+   trim_legal    shift    hold 15.1 / 7.3 / 2.0 ps at SS / TT / FF
+
+These are placement estimates for the new nets, with rev B's hold
+uncertainty. The route phase of rev B, which takes the router over the
+whole slice (44 GB in runs/slice_eco_trim.rst), was not run: the top's
+detailed route and ECO shared the machine. Rev B of this database has no
+routed figure and no sign-off run.
+
+12 Not run
 ==========
 
-A split of the three slow nets (with the router's run over the whole
-slice that it brings), rev B of both levels on this database, and the
-top on these views to sign-off.
+A split of the three slow nets of section 10 (with the router's run over
+the whole slice that it brings), the route, finish and swap phases of
+rev B and its sign-off run, and the top on these views to sign-off.
