@@ -105,3 +105,70 @@ and one hold buffer, moved 2,410 new cells off the blocks and changed
 2,846 instances; functional setup at SS went from -101.4 to -73.1 ps on
 those estimates, hold stayed at +6.2 / +9.4 / +6.1 ps. The route phase has
 not run: no routed top exists on the fixed RTL.
+
+3 The top on the slice's final views
+====================================
+
+``make gds-top`` at commit 9250a5e on the views of the slice's final
+database (runs/slice_fixed.rst, section 10), with the top's stages at
+their pinned thread counts (8, detailed route 12) and the slice's full
+sign-off run beside placement, tree and global route. A first start at
+commit 7cafa41 went on from a placement and tree timed on the views of
+the earlier slice database (the one with 222 nets without wires), since
+the new views left the floorplan's database unchanged and only the
+floorplan's stamp named them; it was stopped in its global route, and
+every timed stage's stamp now names the slice's timing views.
+
+WNS and TNS at SS in functional mode, in ps, from the stages' own reports;
+wall time and peak resident memory from ``/usr/bin/time``:
+
+.. table:: Top stages on the slice's final views
+
+   ==========================  ========================  ===========  ========
+   Stage                       Figures                   Wall time    Peak
+   ==========================  ========================  ===========  ========
+   Floorplan                                             0.3 min      0.6 GB
+   Global placement            -549.9 / -92,332.5
+   Placement, repaired         -125.5 / -5,075.5         8.6 min      1.6 GB
+   Tree, before repair         -173.7 / -21,283.5
+   Tree, repaired              -165.8 / -5,766.6         6.4 min      1.6 GB
+   Route stage repair          -66.5 / -2,555.7
+   Global route                -125.1 / -20,064.6;       15.3 min     4.6 GB
+                               overflow 9 (M2 3, M4 4,
+                               M6 1, M7 1)
+   Route stage buffers         5,724 slew buffers in
+                               2,760 nets, 5,671 hold
+                               buffers for 4,832
+                               endpoints
+   Detailed route              2,792 violations after    68.1 min     18.3 GB
+                               the first pass, 0 after
+                               the last
+   Fill and extraction         -101.9 / -10,676.3        1.4 min      2.3 GB
+   ==========================  ========================  ===========  ========
+
+The worst path after placement and the tree is the arbiter's grant into
+the scaler's lane registers (``u_arb.grant[0]_reg`` to
+``u_scale.g_lane[1].x[66]_reg``, -165.8 ps after the tree): the queue
+word's select output (``place24857``, a BUFx12) drives one 69.2 fF net
+to the lane's OR2 with 332 ps of wire delay, so that select and lane
+stand far apart on the hub. The trials of section 1 read -28.5 ps there
+on the stand-in views; which placement change moved them apart was not
+read.
+
+ECO repair phase, on the extracted route with SS, TT and FF in both
+modes (8 threads):
+
+.. code-block:: text
+
+   eco_start   func_SS  setup -76.5 ps  hold -98.0 ps  slew misses 1774  worst slew slack -324.4 ps
+   eco_start   func_TT  setup  45.9 ps  hold -57.9 ps  slew misses 1140
+   eco_start   func_FF  setup 110.7 ps  hold -43.1 ps  slew misses  985
+   eco_repair  func_SS  setup  -7.7 ps  hold   6.0 ps  slew misses   89  worst slew slack -193.0 ps
+   eco_repair  func_TT  setup  87.0 ps  hold   7.3 ps  slew misses   56
+   eco_repair  func_FF  setup 137.1 ps  hold   6.0 ps  slew misses   43
+   eco_repair  shift    hold 22.2 / 10.8 / 6.1 ps at SS / TT / FF
+   [FLW-0057] 2399 standard cells moved off the blocks and the notch ahead of legalization
+   [FLW-0085] 324 resized cells found no site within reach and keep their rev A master
+   [FLW-0081] 5658 instances new, resized or moved
+   [FLW-0082] wires of 4936 nets taken off
+
