@@ -172,4 +172,10 @@ detailed routing.
                                       folder; global route,                            buf.; +6.2               after 7
                                       detailed route, ECO repair                       after ECO                passes
                                                                                        repair
+   slice_fixed (10)        irc_slice  final database, mended      +2.6       0         +3.5         0           0 router     22,074
+                                      trim; sign-off OPEN on                           (sign-off)               (ECO route)
+                                      slew alone
+   top_fixed (3)           irc_top    final views of slice_fixed  -125.1     -20,064   -98.0        9           0 router     n/a
+                                      (10); global and detailed                        before ECO               after 12
+                                      route, ECO repair                                repair                   passes
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========
