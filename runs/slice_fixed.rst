@@ -351,6 +351,15 @@ by about 11 ps. The mend is a split of the root net itself at the tree
 stage, so that no driver of the tree carries the whole spread; it changes
 the tree and every stage after it, and has not been made.
 
+A probe of the other way, a copy of the root driver fed from the clock
+gate's output that drives ``split2`` and ``split3`` alone, was made on the
+finish phase's database of section 10 in a scratch session (SPEF for the
+nets it did not touch, placement estimates for the others, with and
+without an incremental global route open). It read the same 16.4 ps at
+both pins for a copy placed beside the root and for one 100 um away, so
+the new nets were timed without wires, and it gives no figure to judge
+the copy by.
+
 9 The trim's lost wires
 =======================
 
