@@ -172,3 +172,21 @@ modes (8 threads):
    [FLW-0081] 5658 instances new, resized or moved
    [FLW-0082] wires of 4936 nets taken off
 
+The phase then closed its incremental global route on the 4,936 nets
+that had lost their wires (``global_route -end_incremental``). After 2 h
+5 min of the phase, most of it in that call (one thread, 4.9 GB; a stack
+sample twice read the router's maze routing under
+``updateDirtyRoutes``), the run was stopped as not converging: no
+``7_eco_repair.odb`` and no repair marker were written, so the route
+phase has not run. The global route of section 3 left an overflow of 9,
+and the router's incremental mode reroutes the nets around each overflow
+as well as the dirty ones. Since the route phase takes off every signal
+wire and routes on the guides, a full global route after the
+legalization would serve it as well; that change has not been made or
+tried.
+
+4 Not run
+=========
+
+The top's ECO route, final database, GDS and sign-off run on the fixed
+RTL; the top's rev B.

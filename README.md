@@ -16,8 +16,10 @@ The routed top of runs/top_trunk.rst with its wiring, drawn by
 `ROUTING=1 scripts/layout_picture.py`: four slices under the M7 to M9 power
 straps, the hub along the south edge with the four queue SRAMs, and the
 notch on the east. The top was built on the slice of runs/slice_trim.rst.
-The slice after its timing ECO and trim (runs/slice_eco_trim.rst, routed
-with no router violation) is drawn in doc/images/irc_slice_route.png.
+The slice's final database on the fixed RTL (runs/slice_fixed.rst, section
+10) is drawn with its wiring in doc/images/irc_slice_route.png by the same
+script (`ROUTING=1 scripts/layout_picture.py build/irc_slice/6_final.def
+doc/images/irc_slice_route.png 1400 965`).
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the notes
@@ -61,8 +63,16 @@ trim now swaps with no incremental route open, and the finish and swap
 phases stop on a net without wires (runs/slice_fixed.rst, section 9).
 The slice's views and GDS are written from the final database.
 
-The top is being laid out on these views (runs/top_fixed.rst, section 3);
-no rev B database of either level exists on the fixed RTL. The top's
+The top was laid out on these views through its detailed route (0
+violations after 12 passes) and the repair of its timing ECO (setup at SS
+-76.5 ps and hold -98.0 ps on the extracted route before it, -7.7 and
++6.0 ps on estimates after it); the ECO's incremental global route of the
+4,936 rewired nets did not end in two hours and was stopped, so the top
+has no final database, GDS or sign-off run on the fixed RTL
+(runs/top_fixed.rst, section 3). Rev B's trim of the slice ran on its
+placement estimates (783 cells, hold -3.6 / -4.8 ps at SS / FF and 212
+pins over 100 ps at SS, runs/slice_fixed.rst, section 11); no rev B database of either level
+is routed on the fixed RTL. The top's
 stamps now name the slice's timing views at every timed stage, since a
 change of the views alone had left the floorplan's database unchanged and
 the top went on from a placement timed on the earlier views. The SIGNOFF
@@ -121,9 +131,10 @@ Open, with their rows in [signoff/pending](signoff/pending):
 
 - Both levels and both revisions on the fixed RTL: the slice's final
   database misses the slew limit at 26 pins at SS and 30 at FF (its
-  other checks pass, runs/slice_fixed.rst, section 10); the top is being
-  built on its views and has no sign-off run on the fixed RTL; no rev B
-  exists. Rev B has never been timed flat.
+  other checks pass, runs/slice_fixed.rst, section 10); the top, built on
+  its views through detailed route and the ECO's repair, has no final
+  database or sign-off run on the fixed RTL (runs/top_fixed.rst, section
+  3); no rev B is routed. Rev B has never been timed flat.
 - The top's timing at its last sign-off run (runs/top_trunk.rst): setup
   SS -247.5 ps (800 endpoints), held by the arbiter's select into the
   scaler, the slices' chain ports in functional mode and the input word
