@@ -152,7 +152,7 @@ $(SLICE)/stamps/final: $(SLICE)/5_route.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SLICE_SETUP) flow/irc_slice/final.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
 
 $(SLICE)/stamps/eco: FORCE
-	$(call stamp,$(SLICE_SETUP) flow/irc_slice/eco.tcl flow/lib/revb.tcl $(SLICE_FUNC) $(SLICE_SHIFT))
+	$(call stamp,$(SLICE_SETUP) flow/irc_slice/eco.tcl flow/lib/revb.tcl $(CLOCK_LIB) $(SLICE_FUNC) $(SLICE_SHIFT))
 
 $(SLICE)/stamps/trim: FORCE
 	$(call stamp,$(SLICE_SETUP) flow/irc_slice/trim.tcl flow/lib/revb.tcl flow/lib/trim.tcl $(SLICE_FUNC) $(SLICE_SHIFT))

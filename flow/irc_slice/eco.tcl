@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../lib/revb.tcl
+source [file dirname [info script]]/../lib/clock.tcl
 
 set design     irc_slice
 set build_dir  build/irc_slice
@@ -45,35 +46,162 @@ proc latency_chain {root} {
     return $chain
 }
 
-# The driver of each clock net with a slew miss at one of its loads takes
-# the next faster threshold flavour, since the repair leaves clock nets alone
-proc speed_up_slow_clock_drivers {} {
-    set block [ord::get_db_block]
-    sta::redirect_string_begin
-    report_check_types -max_slew -violators -digits 1
-    set text [sta::redirect_string_end]
+# Drivers of clock nets whose worst load slew on the loaded parasitics is
+# at least slew ps: {driver_name {net_name worst_slew}}. The margin under
+# the 150 ps limit is for the trim's flavour swaps after the route: the
+# last build's final database read four leaf inputs of the covariance
+# unit's gated clock at 153.5 to 157.4 ps at FF (runs/slice_fixed.rst
+# section 10).
+proc slow_clock_drivers {slew} {
     set drivers [dict create]
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-?[0-9.]+\s+\(VIOLATED\)} $line -> name pin]} continue
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set net [[$inst findITerm $pin] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver "NULL"
+        set worst 0.0
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+                set driver [$iterm getInst]
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin]} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
         }
+        if {$driver ne "NULL" && $worst >= $slew} {
+            dict set drivers [$driver getName] [list [$net getName] $worst]
+        }
+    }
+    return $drivers
+}
+
+# Each such driver takes the next faster threshold flavour, or where it has
+# the fastest one the next size, since the repair leaves clock nets alone;
+# the cells named in skip are left as they are
+proc speed_up_clock_drivers {drivers skip} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set sizes {
+        {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+        {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
     }
     set ladder {_R _L _SL}
-    dict for {name driver} $drivers {
+    set changed 0
+    dict for {name entry} $drivers {
+        lassign $entry net_name worst
+        if {$name in $skip} continue
+        set driver [$block findInst $name]
         set master [[$driver getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t)(_R|_L)$} $master -> base flavour]} continue
-        set faster [[ord::get_db] findMaster $base[lindex $ladder [expr {[lsearch $ladder $flavour] + 1}]]]
-        $driver swapMaster $faster
-        utl::info FLW 122 "clock driver $name: $master to [$faster getName]"
+        if {![regexp {^(.*)_ASAP7_75t(_R|_L|_SL)$} $master -> base flavour]} continue
+        set faster ""
+        if {$flavour ne "_SL"} {
+            set faster ${base}_ASAP7_75t[lindex $ladder [expr {[lsearch $ladder $flavour] + 1}]]
+        } else {
+            foreach sizes_of $sizes {
+                set index [lsearch $sizes_of $base]
+                if {$index >= 0 && $index < [llength $sizes_of] - 1} {
+                    set faster [lindex $sizes_of [expr {$index + 1}]]_ASAP7_75t$flavour
+                }
+            }
+        }
+        if {$faster eq "" || [$db findMaster $faster] eq "NULL"} {
+            utl::warn FLW 149 "clock driver $name ($master) of $net_name, [format %.1f $worst] ps, has no faster flavour or size"
+            continue
+        }
+        $driver swapMaster [$db findMaster $faster]
+        utl::info FLW 122 "clock driver $name of $net_name, [format %.1f $worst] ps: $master to $faster"
+        incr changed
     }
-    return [dict size $drivers]
+    return $changed
+}
+
+# ============================================================================
+# Wide data nets
+# ============================================================================
+
+# Signal nets of at least min_loads loads, driven by a buffer or an
+# inverter, whose worst load slew on the loaded parasitics is at least
+# slew ps: {net_name driver_name loads worst_slew}
+proc slow_wide_data_nets {min_loads slew} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set driver "NULL"
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] < $min_loads} continue
+        set worst 0.0
+        foreach iterm $loads {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin]} {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+        if {$worst < $slew} continue
+        set master [[$driver getMaster] getName]
+        if {![regexp {^(BUF|INV)} $master]} {
+            utl::warn FLW 147 "[$net getName] ([llength $loads] loads, [format %.1f $worst] ps) is driven by $master, which is not copied"
+            continue
+        }
+        lappend found [list [$net getName] [$driver getName] [llength $loads] $worst]
+    }
+    return $found
+}
+
+# The loads of each such net split in two halves along the longer side of
+# their box: the driver keeps the half whose centre lies nearer to it, and
+# a copy of the driver on the same input net drives the other half from
+# that half's centre. The legalization places the copy.
+proc split_data_nets {nets} {
+    set block [ord::get_db_block]
+    foreach entry $nets {
+        lassign $entry net_name driver_name count worst
+        set net [$block findNet $net_name]
+        set driver [$block findInst $driver_name]
+        set loads {}
+        set output "NULL"
+        set input "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set output $iterm
+            } elseif {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set groups [split_by_halves $loads [expr {([llength $loads] + 1) / 2}]]
+        lassign [$driver getLocation] dx dy
+        set distances {}
+        foreach group $groups {
+            lassign [group_centre $group] x y
+            lappend distances [expr {abs($x - $dx) + abs($y - $dy)}]
+        }
+        set far [lindex $groups [expr {[lindex $distances 0] <= [lindex $distances 1] ? 1 : 0}]]
+        set name ${driver_name}_eco_split
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        set copy_net [odb::dbNet_create $block ${name}_net]
+        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lassign [group_centre $far] x y
+        $copy setLocation [expr {$x - [[$copy getMaster] getWidth] / 2}] $y
+        $copy setPlacementStatus PLACED
+        utl::info FLW 146 "$net_name: $count loads, [format %.1f $worst] ps on the route: [llength $far] moved to $name"
+    }
+    return [llength $nets]
 }
 
 switch -- $phase {
@@ -86,12 +214,23 @@ switch -- $phase {
         report_scenes eco_start $report_dir
         log_step load
 
+        # The route phase routes every signal net again, and on the last
+        # build that lengthened a 68-load net driven by one BUFx16f, whose
+        # farthest loads then rose to 178 ps at SS, while the repair below
+        # saw the net on placement estimates, which are shorter still
+        # (runs/slice_fixed.rst sections 1 and 10). Nets of 16 loads or more
+        # whose slew on the extracted route is within the repair's margin of
+        # 20% of the 150 ps limit are split before the repair.
+        set wide_nets [slow_wide_data_nets 16 120.0]
+        set clock_drivers [slow_clock_drivers 140.0]
+
         remove_fillers
         set places [cell_places]
         set_wire_model
         set_routing_layers -signal $signal_layers -clock $clock_layers
         global_route -start_incremental
         est::set_parasitics_src placement
+        utl::info FLW 148 "[split_data_nets $wide_nets] wide data nets split"
 
         # ====================================================================
         # Ungated latency chain
@@ -112,7 +251,8 @@ switch -- $phase {
             $inst swapMaster $chain_master
         }
         utl::info FLW 120 "[llength $chain] latency chain buffers now [$chain_master getName]"
-        speed_up_slow_clock_drivers
+        set chain_names [lmap inst $chain { $inst getName }]
+        utl::info FLW 150 "[speed_up_clock_drivers $clock_drivers $chain_names] clock drivers faster"
 
         # ====================================================================
         # Repair

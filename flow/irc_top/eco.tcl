@@ -10,7 +10,8 @@
 # the slice's ECO does (flow/irc_slice/eco.tcl), legalizes the changed
 # cells and routes the signal nets again on their guides.
 #
-#   ECO_PHASE=repair  6_final.odb and 6_final.spef to 7_eco_repair.odb
+#   ECO_PHASE=repair  6_final.odb and 6_final.spef to 7_eco_repair.odb,
+#                     with a global route of the whole top
 #   ECO_PHASE=route   7_eco_repair.odb to 6_final.odb, .def, .v and .spef
 
 # The level's settings and legalization steps come from setup.tcl, and the
@@ -46,7 +47,6 @@ switch -- $phase {
         set places [cell_places]
         set_wire_model
         set_routing_layers -signal $signal_layers -clock $clock_layers
-        global_route -start_incremental
         est::set_parasitics_src placement
 
         # ====================================================================
@@ -69,7 +69,7 @@ switch -- $phase {
         log_step repair
 
         # ====================================================================
-        # Legalization and incremental global route
+        # Legalization and global route
         # ====================================================================
 
         # A new buffer at a slice's pin can stand over the slice, which has
@@ -84,7 +84,13 @@ switch -- $phase {
         utl::info FLW 81 "[llength $changed] instances new, resized or moved"
         write_cell_names $changed $build_dir/eco_changed.txt
         utl::info FLW 82 "wires of [destroy_net_wires $changed] nets taken off"
-        global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+        # The route phase routes every signal net again, so the guides come
+        # from a global route of the whole top with the route stage's
+        # settings. An incremental global route of the 4,936 nets whose
+        # wires the repair took off ran two hours in the router's maze
+        # search and was stopped (runs/top_fixed.rst section 3).
+        top_routing_layers
+        top_global_route $report_dir/eco_congestion.rpt
         report_scenes eco_legal $report_dir
         write_db $build_dir/7_eco_repair.odb
         log_step legalize
