@@ -42,12 +42,6 @@ attach_macro_clocks $sram_clocks $macro_clock_buffer
 repair_clock_nets
 rehang_stray_registers
 split_wide_clock_nets 6 120
-# The copies of the first pass hang on their drivers' input nets, so the
-# root net of the sequencer's gated branch came out with eight first-level
-# buffers over 190 by 90 um, and its two farthest loads reached 166 and
-# 169 ps at SS once routed (runs/slice_fixed.rst section 8). A second pass
-# splits the nets that the first one widened.
-split_wide_clock_nets 6 120
 log_step clock_tree_synthesis
 
 # Sink slew of 50 ps at SS keeps the register pins within 60 ps at TT
