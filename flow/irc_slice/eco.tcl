@@ -46,73 +46,152 @@ proc latency_chain {root} {
     return $chain
 }
 
+# A copy of a driver named name, each input on the driver's net and its
+# output on a new net named name_net
+proc copy_driver {driver name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$driver getITerms] {
+        set mterm [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            [$copy findITerm $mterm] connect $copy_net
+        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $mterm] connect [$iterm getNet]
+        }
+    }
+    return $copy
+}
+
+proc copy_output {copy} {
+    foreach iterm [$copy getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$copy getName] has no output"
+}
+
 # Drivers of clock nets whose worst load slew on the loaded parasitics is
-# at least slew ps: {driver_name {net_name worst_slew}}. The margin under
-# the 150 ps limit is for the trim's flavour swaps after the route: the
-# last build's final database read four leaf inputs of the covariance
-# unit's gated clock at 153.5 to 157.4 ps at FF (runs/slice_fixed.rst
-# section 10).
+# at least slew ps: {driver_name {net_name worst_slew slow_pins}}, the last
+# being the loads at or over slew. The margin under the 150 ps limit is for
+# the trim's flavour swaps after the route: the last build's final database
+# read four leaf inputs of the covariance unit's gated clock at 153.5 to
+# 157.4 ps at FF (runs/slice_fixed.rst section 10).
 proc slow_clock_drivers {slew} {
     set drivers [dict create]
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver "NULL"
         set worst 0.0
+        set slow {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
                 continue
             }
-            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            if {[llength $pin]} {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} continue
+            set pin_slew [get_property $pin slew_max]
+            set worst [expr {max($worst, $pin_slew)}]
+            if {$pin_slew >= $slew} {
+                lappend slow $name
             }
         }
         if {$driver ne "NULL" && $worst >= $slew} {
-            dict set drivers [$driver getName] [list [$net getName] $worst]
+            dict set drivers [$driver getName] [list [$net getName] $worst $slow]
         }
     }
     return $drivers
 }
 
-# Each such driver takes the next faster threshold flavour, or where it has
-# the fastest one the next size, since the repair leaves clock nets alone;
-# the cells named in skip are left as they are
-proc speed_up_clock_drivers {drivers skip} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
+# The next faster threshold flavour of a master, or where it has the
+# fastest one its next size; {} where there is neither
+proc faster_clock_master {master} {
     set sizes {
         {BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
         {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
     }
     set ladder {_R _L _SL}
-    set changed 0
+    if {![regexp {^(.*)_ASAP7_75t(_R|_L|_SL)$} $master -> base flavour]} {
+        return {}
+    }
+    set faster {}
+    if {$flavour ne "_SL"} {
+        set faster ${base}_ASAP7_75t[lindex $ladder [expr {[lsearch $ladder $flavour] + 1}]]
+    } else {
+        foreach sizes_of $sizes {
+            set index [lsearch $sizes_of $base]
+            if {$index >= 0 && $index < [llength $sizes_of] - 1} {
+                set faster [lindex $sizes_of [expr {$index + 1}]]_ASAP7_75t$flavour
+            }
+        }
+    }
+    if {$faster ne {} && [[ord::get_db] findMaster $faster] eq "NULL"} {
+        return {}
+    }
+    return $faster
+}
+
+# The repair leaves clock nets alone, so each such driver takes the next
+# faster flavour or size. A slew there is mostly the wire's: on the last
+# build the sequencer's root buffer, a BUFx24 of the fastest flavour
+# beside its clock gate, drove eight first-level buffers over 192 by 88 um
+# and the two farthest read 166.4 and 169.0 ps at SS (runs/slice_fixed.rst
+# section 8). Where a load is over the limit, or the driver has no faster
+# master, the slow loads go to a copy of the driver on the same input net,
+# placed beside it, so that each of the two nets carries less wire; the
+# copy stays beside the driver since a clock gate ahead of it (ICGx1, 167 ps
+# at SS into 11.5 fF) drives no long wire. The cells named in skip are left
+# as they are. Returns {faster copies}.
+proc speed_up_clock_drivers {drivers skip limit} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set faster_count 0
+    set copies 0
     dict for {name entry} $drivers {
-        lassign $entry net_name worst
+        lassign $entry net_name worst slow
         if {$name in $skip} continue
         set driver [$block findInst $name]
         set master [[$driver getMaster] getName]
-        if {![regexp {^(.*)_ASAP7_75t(_R|_L|_SL)$} $master -> base flavour]} continue
-        set faster ""
-        if {$flavour ne "_SL"} {
-            set faster ${base}_ASAP7_75t[lindex $ladder [expr {[lsearch $ladder $flavour] + 1}]]
-        } else {
-            foreach sizes_of $sizes {
-                set index [lsearch $sizes_of $base]
-                if {$index >= 0 && $index < [llength $sizes_of] - 1} {
-                    set faster [lindex $sizes_of [expr {$index + 1}]]_ASAP7_75t$flavour
-                }
-            }
+        set faster [faster_clock_master $master]
+        if {$faster ne {}} {
+            $driver swapMaster [$db findMaster $faster]
+            utl::info FLW 122 "clock driver $name of $net_name, [format %.1f $worst] ps: $master to $faster"
+            incr faster_count
         }
-        if {$faster eq "" || [$db findMaster $faster] eq "NULL"} {
-            utl::warn FLW 149 "clock driver $name ($master) of $net_name, [format %.1f $worst] ps, has no faster flavour or size"
+        if {$faster ne {} && $worst < $limit} continue
+        set net [$block findNet $net_name]
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        if {![llength $slow] || [llength $slow] >= $loads} {
+            utl::warn FLW 149 "clock driver $name ($master) of $net_name, [format %.1f $worst] ps: [llength $slow] of $loads loads slow, no copy"
             continue
         }
-        $driver swapMaster [$db findMaster $faster]
-        utl::info FLW 122 "clock driver $name of $net_name, [format %.1f $worst] ps: $master to $faster"
-        incr changed
+        set copy_name ${name}_eco_split
+        set copy [copy_driver $driver $copy_name]
+        set copy_net [[copy_output $copy] getNet]
+        $copy_net setSigType CLOCK
+        foreach pin_name $slow {
+            regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm
+            set iterm [[$block findInst $inst_name] findITerm $mterm]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        # The clock tree keeps its wires through the route phase, so the
+        # split net's old wires go here
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lassign [$driver getLocation] x y
+        $copy setLocation $x $y
+        $copy setOrient [$driver getOrient]
+        $copy setPlacementStatus PLACED
+        utl::info FLW 151 "clock net $net_name, [format %.1f $worst] ps: [llength $slow] of $loads loads to $copy_name"
+        incr copies
     }
-    return $changed
+    return [list $faster_count $copies]
 }
 
 # ============================================================================
@@ -165,15 +244,6 @@ proc split_data_nets {nets} {
         set net [$block findNet $net_name]
         set driver [$block findInst $driver_name]
         set loads {}
-        set output "NULL"
-        set input "NULL"
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set output $iterm
-            } elseif {[$iterm isInputSignal]} {
-                set input $iterm
-            }
-        }
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads $iterm
@@ -188,10 +258,8 @@ proc split_data_nets {nets} {
         }
         set far [lindex $groups [expr {[lindex $distances 0] <= [lindex $distances 1] ? 1 : 0}]]
         set name ${driver_name}_eco_split
-        set copy [odb::dbInst_create $block [$driver getMaster] $name]
-        set copy_net [odb::dbNet_create $block ${name}_net]
-        [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        set copy [copy_driver $driver $name]
+        set copy_net [[copy_output $copy] getNet]
         foreach iterm $far {
             $iterm disconnect
             $iterm connect $copy_net
@@ -252,7 +320,8 @@ switch -- $phase {
         }
         utl::info FLW 120 "[llength $chain] latency chain buffers now [$chain_master getName]"
         set chain_names [lmap inst $chain { $inst getName }]
-        utl::info FLW 150 "[speed_up_clock_drivers $clock_drivers $chain_names] clock drivers faster"
+        lassign [speed_up_clock_drivers $clock_drivers $chain_names 150.0] faster copies
+        utl::info FLW 150 "$faster clock drivers faster, $copies clock drivers copied"
 
         # ====================================================================
         # Repair
