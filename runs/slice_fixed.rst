@@ -506,3 +506,132 @@ routed figure and no sign-off run.
 A split of the three slow nets of section 10 (with the router's run over
 the whole slice that it brings), the route, finish and swap phases of
 rev B and its sign-off run, and the top on these views to sign-off.
+
+13 The build on a third machine, with the ECO's splits
+======================================================
+
+The build folder of sections 7 to 12 was lost with its machine. ``make
+final-slice`` built the slice again from an empty folder on a new machine
+of the same kind (15 cores, 47 GB, 24 GB of swap), at commit 1c3000f. Up
+to the fill and extraction the flow is that of section 7, and every stage
+repeated its figures:
+
+.. table:: Stages up to the fill on the third machine
+
+   ===========================  ========================  ===========  ========
+   Stage                        Figures                   Wall time    Peak
+   ===========================  ========================  ===========  ========
+   Floorplan                                              0.3 min      1.2 GB
+   Placement                    -46.0 / -46.0             8.7 min      2.2 GB
+   Tree, repaired               -81.0 / -3,937.1          11.9 min     3.3 GB
+   Global route, repaired       -27.9 / -3,713.0          22.2 min     5.0 GB
+   Detailed route, violations   32,042, 3,549, 2,162,     70.0 min     49.9 GB
+   after each pass              11, 3, 3, 0
+   Fill and extraction          -36.4 / -2,120.0          3.3 min      3.2 GB
+   ===========================  ========================  ===========  ========
+
+WNS and TNS in ps at SS in functional mode, from each stage's own report;
+wall time and peak resident memory from ``/usr/bin/time``.
+
+The ECO's repair phase now splits, before its repair and on the fill
+phase's extraction (flow/irc_slice/eco.tcl):
+
+- every data net of 16 loads or more, driven by a buffer or inverter,
+  whose worst load slew is 120 ps or more (the repair's 20% margin under
+  the 150 ps limit): a copy of the driver on the same input net drives the
+  half of the loads farther from it, from that half's centre. The route
+  phase routes every signal net again, which lengthened the 68-load net of
+  section 1 from under the limit to 178.4 ps, and the repair reads such a
+  net on placement estimates, shorter still;
+- every clock net whose worst load slew is 140 ps or more: its driver
+  takes the next faster flavour, or where it has the fastest one the next
+  size; where a load is over 150 ps, or no faster master exists, the loads
+  at 140 ps or more go to a copy of the driver on the same input net,
+  placed beside it. The copy stays beside the driver, since the clock gate
+  ahead of the sequencer's root (ICGx1, 167 ps at SS into 11.5 fF) must
+  drive no long wire; the split net loses its wires, which the route
+  phase then makes, while the tree's other nets keep theirs.
+
+A second pass of the tree's own net split (``split_wide_clock_nets``) at
+the tree stage was written first and taken out before the tree ran: it
+moves a split net's driver and its copy to their groups' centres, so the
+sequencer's clock gate would have driven two BUFx24 over some 130 um.
+
+Driver copies made in a scratch session on the tree's database took
+``[ERROR EST-0104] inconsistent parasitics state`` at the next
+``repair_design`` when ``estimate_parasitics`` had run before the edits,
+and none when the edits came first, as in the phase; a call of
+``est::estimate_parasitic_net`` on a new net crashed that session (signal
+11 in ``computeAverageCutResistance``). The new nets are therefore timed
+without wires during the repair and the legalization, and get their first
+extracted figure after the route phase.
+
+The repair phase (8.6 min, 6.3 GB):
+
+.. code-block:: text
+
+   eco_start  func_SS  setup -39.4 ps  hold -50.8 ps  slew misses 30  worst slew slack -24.3 ps
+   eco_start  func_TT  setup  35.1 ps  hold -48.2 ps  slew misses 24
+   eco_start  func_FF  setup  77.5 ps  hold -45.4 ps  slew misses 18
+   [FLW-0146] net39759: 25 loads, 128.0 ps on the route: 13 moved to place39759_eco_split
+   [FLW-0146] net40805: 59 loads, 120.9 ps on the route: 30 moved to place40805_eco_split
+   [FLW-0146] net43665: 19 loads, 130.4 ps on the route: 9 moved to place43665_eco_split
+   [FLW-0146] net38683: 68 loads, 174.3 ps on the route: 34 moved to place38683_eco_split
+   [FLW-0122] clock driver clkbuf_0_u_seq.seq_clk, 168.8 ps: BUFx24 L to SL
+   [FLW-0151] clock net clknet_0_u_seq.seq_clk, 168.8 ps: 3 of 8 loads to clkbuf_0_u_seq.seq_clk_eco_split
+   [FLW-0122] clock driver clkbuf_2_0__f_u_cov.u_clock_gate.gated_clk, 152.0 ps: BUFx24 L to SL
+   [FLW-0151] clock net clknet_2_0__leaf_u_cov.u_clock_gate.gated_clk, 152.0 ps: 6 of 18 loads to its copy
+   eco_legal  func_SS  setup   5.0 ps  hold   6.8 ps  slew misses 0
+   eco_legal  func_TT  setup  55.9 ps  hold   7.7 ps  slew misses 0
+   eco_legal  func_FF  setup  83.0 ps  hold   6.0 ps  slew misses 0
+   eco_legal  shift    hold 19.5 / 12.0 / 6.8 ps at SS / TT / FF
+   [FLW-0081] 2378 instances new, resized or moved
+   [FLW-0082] wires of 2179 nets taken off
+
+``net38683`` is the 68-load net of section 1 under a new number (its
+driver a BUFx16f at 174.3 ps at SS on the detailed route's extraction).
+The legalized figures are placement estimates for the changed nets and
+none for the new ones.
+
+The route phase took the wires off every signal net and ran the router's
+whole schedule at twelve threads (68.9 min, 49.0 GB):
+
+.. code-block:: text
+
+   violations after each pass   31,248   2,022   852   18   4   4   0
+   eco_final  func_SS  setup -70.2 ps  hold  2.9 ps  slew misses 4  worst slew slack -39.4 ps
+   eco_final  func_TT  setup  14.6 ps  hold -4.4 ps  slew misses 2
+   eco_final  func_FF  setup  61.2 ps  hold -11.2 ps slew misses 2
+   eco_final  shift    hold 20.3 / 12.0 / 6.3 ps at SS / TT / FF
+
+No clock pin is over its limit any more, and no load of the split data
+nets. The four slew misses at SS are the two loads of a 3-load net
+driven by an AND3x4 of the fastest flavour (``_225871_``, 26.6 fF on the
+route: ``place40215/A`` 189.4 ps and ``place40200/A`` 188.1 ps) and the
+port net of ``in_data[33]`` (13.8 fF; the port 152.4 ps, the hold buffer
+``hold59164/A`` 155.5 ps). Both are nets of fewer than 16 loads whose
+route the full reroute lengthened beyond the repair's estimates. The worst
+setup paths (a probe session on the route's database and SPEF, SS,
+functional mode) are the input words: ``in_data[33]`` reaches its
+register through the three hold buffers that the repair gave it at FF
+(a BUFx2 driving the port net's 13.8 fF at 61.8 ps), and the lanes'
+``digits_s1`` registers from ``solve_op_col[1]_reg`` and
+``ldl_op_req_reg`` through the AND3x4 net above (60.2 ps of wire to
+``place40215``). The build of section 7 read setup -25.9 ps at this
+point; this repair changed 2,378 cells against 997 there.
+
+The trim phase (8 threads, commit 1c3000f) on that route:
+
+.. code-block:: text
+
+   [FLW-0133] slew trim round 1: 0 swaps kept, 4 pins over their limit
+   [FLW-0127] 204 flavour swaps and 23 leaf swaps kept
+   [FLW-0132] hold50956, hold59165, hold50923 removed (in_data_q[71], [33], [66])
+   trim_legal  func_SS  setup  3.0 ps  hold 5.3 ps  slew misses 4  worst slew slack -39.4 ps
+   trim_legal  func_TT  setup 53.9 ps  hold 4.2 ps  slew misses 2
+   trim_legal  func_FF  setup 79.4 ps  hold 1.2 ps  slew misses 2
+   [FLW-0081] 247 instances new, resized or moved, 10 new, 3 nets joined or rebuilt
+   [FLW-0143] 22 nets of two or more pins without wires
+
+These are placement estimates for the trim's changed nets. With 22 nets
+to route, the trim called the router over the whole slice.

@@ -190,3 +190,18 @@ tried.
 
 The top's ECO route, final database, GDS and sign-off run on the fixed
 RTL; the top's rev B.
+
+5 The ECO repair's global route
+===============================
+
+At commit 508f81a the repair phase of flow/irc_top/eco.tcl opens no
+incremental global route; after the legalization and the removal of the
+changed nets' wires it runs a global route of the whole top with the
+route stage's layers, adjustments and M7 covers, which route.tcl and
+eco.tcl now share (``top_routing_layers`` and ``top_global_route`` in
+flow/irc_top/setup.tcl). The route stage's own global route is the same
+sequence of commands as before. Neither has run since: the machine of
+section 3 was replaced with its build folder, and the slice, rebuilt
+first (runs/slice_fixed.rst section 13), had no final views when this was
+written. The top's rev B (flow/irc_top/revb.tcl) keeps its incremental
+global route, since its route phase keeps every unchanged wire.

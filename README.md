@@ -34,178 +34,82 @@ PASS signs a level off (see Tools).
 
 ## Status
 
-No level is signed off on the current RTL. Two faults of the frozen RTL
-were fixed after both levels had been laid out: a covariance chunk whose
-sweep started 1 to 7 cycles late read its partial sums in the cycle in
-which the factor bank's single port wrote a result, and at power-up the
-register port could perform an access that nobody requested (design review
-C4 and C5, runs/rtl_fixes.rst). Each has a top bench run that failed before
-the fix and passes after it. The RTL was frozen at commit cdbedc0
-(specification section 12); the top's arbiter, scaler and distributor have
-also changed since, each for a timing report (design review C1 to C3).
+No level is signed off on the current RTL, which holds the covariance
+fix (commit f3d80ef) and the register-port fix (commit b55cab2), with the
+top bench's late_chunk and power_up runs (commit eb13a45) in CI.
 
-The slice is laid out again on the fixed RTL by `make final-slice` from an
-empty folder (runs/slice_fixed.rst; on the machine of section 7 every stage
-repeated its figures). Its final database (trim, finish and swap at commit
-7cafa41) has a full sign-off run that is SIGNOFF OPEN with 26 checks
-passing (runs/slice_fixed.rst, section 10): setup +2.6 ps and hold +3.5 ps
-at every corner in both modes, and LVS, DRC, IR, routing, equivalence,
-gate-level simulation, clocks and the rest pass. Only `electrical` is
-open: 26 pins at SS and TT and 30 at FF are over the 150 ps slew limit
-(24 loads of one 69-pin data net up to 177.5 ps at FF, the inputs of two
-split clock drivers at the far end of the tree's root net, and at FF four
-leaf-buffer inputs of the covariance unit's gated clock). Each needs a
-driver split with new wires, which the flow does not make yet. An earlier
-final database of the same route had 222 nets without wires, since the
-global router's end of an incremental route took the wires of every net
-whose cells the trim had swapped; sign-off's LVS found them open. The
-trim now swaps with no incremental route open, and the finish and swap
-phases stop on a net without wires (runs/slice_fixed.rst, section 9).
-The slice's views and GDS are written from the final database.
+| Level, revision | Layout of the current RTL | Last finished layout, with the commit it was built at |
+|---|---|---|
+| irc_slice rev A | ECO route done, trim under way (runs/slice_fixed.rst section 13, flow at commit 1c3000f); no final database, GDS or sign-off run | current RTL: final database and full sign-off run (SIGNOFF OPEN on `electrical` alone) with the trim at commit 7cafa41, runs/slice_fixed.rst section 10, on a machine since replaced |
+| irc_top rev A | none | RTL before both fixes: built at commit 71c4eff, signed off at 3c3933d (runs/top_trunk.rst) |
+| irc_slice rev B | none | RTL before the covariance fix: routed at commit 32f6c0a (runs/slice_trim.rst) |
+| irc_top rev B | none | none at any commit |
 
-The top was laid out on these views through its detailed route (0
-violations after 12 passes) and the repair of its timing ECO (setup at SS
--76.5 ps and hold -98.0 ps on the extracted route before it, -7.7 and
-+6.0 ps on estimates after it); the ECO's incremental global route of the
-4,936 rewired nets did not end in two hours and was stopped, so the top
-has no final database, GDS or sign-off run on the fixed RTL
-(runs/top_fixed.rst, section 3). Rev B's trim of the slice ran on its
-placement estimates (783 cells, hold -3.6 / -4.8 ps at SS / FF and 212
-pins over 100 ps at SS, runs/slice_fixed.rst, section 11); no rev B database of either level
-is routed on the fixed RTL. The top's
-stamps now name the slice's timing views at every timed stage, since a
-change of the views alone had left the floorplan's database unchanged and
-the top went on from a placement timed on the earlier views. The SIGNOFF
-PASS of the slice in runs/slice_eco_trim.rst was of the RTL before the
-covariance fix, on a database that was lost with its machine. The figures
-of the top below, unless a row says otherwise, are of the layout built on
-the RTL before both fixes.
+The slice's build at commit 1c3000f repeated every figure of the earlier
+builds up to the fill. Its ECO repair now splits, on the extracted route,
+the data nets of 16 loads or more whose slew is within 20% of the limit
+(four nets, the 68-load net among them) and the clock nets with a load
+over 140 ps (the sequencer's root net and a leaf net of the covariance
+unit's gated clock), each by a copy of its driver. After the ECO's route
+no clock pin and no load of those nets is over the limit, but four pins
+on two shorter nets are (up to 189.4 ps at SS), and setup read -70.2 ps at
+SS on input words whose hold buffers and port net the reroute lengthened;
+the trim's swaps brought setup to +3.0 ps on estimates, and its router
+call for 22 nets was running when this was written.
 
-The rev B flow of both levels now adds, resizes and moves cells only, with
-a guard that stops a phase on any missing rev A cell, and the top's rev B
-legalization keeps every move within 5 um straight-line (`make
-check-revb-guards`, in CI). `make signoff` times both revisions flat and
-runs the floorplan, scan, clock, load and pin-order checks on rev B too.
+The top's ECO repair now ends with a global route of the whole top with
+the route stage's settings (flow/irc_top/eco.tcl), in place of the
+incremental end that ran two hours on the previous slice views
+(runs/top_fixed.rst section 3); that change has not run. Rev B of either
+level, the rev B ECO check and flat timing of either revision have not
+run on the current RTL. The figures of the top and of rev B in the table
+below and in signoff/pending are of layouts built on the RTL before the
+fixes.
 
-Closed, on the RTL and layouts that each item names:
+The rev B flow of both levels adds, resizes and moves cells only, stops a
+phase on any missing rev A cell, and keeps every move of the top's rev B
+within 5 um straight-line (`make check-revb-guards`, in CI). `make
+signoff` times both revisions flat.
 
-- Function: both benches pass on the current RTL, with coverage and mutant
-  checks in CI (the gate-level runs passed on the netlists before the
-  fixes and have not run on the fixed RTL). The top bench's beat monitor
-  follows the interface's reset timing (section 6.1). Of the ten surviving
-  mutants two fail the unit benches and four are proved to reach no
-  output, the solver's and the factor unit's chain index among them
-  (runs/mutants.rst).
-- The slot-level, four-state reset and scan shift checks pass. The slice's
+Closed on the current RTL:
+
+- Function: both benches pass with coverage and mutant checks in CI, the
+  late_chunk and power_up runs among them; cycles per subband 11,226 (at
+  most 14,500) and the last weight of a slot at 263,403 cycles (within
+  530,000, runs/slot_level.rst). Of the ten surviving mutants two fail the
+  unit benches and four are proved to reach no output (runs/mutants.rst).
+- The slot-level, four-state reset and scan shift checks pass; the slice's
   size passes against the corrected limit of 312,000 cells.
-- The slice's detailed route converges: one call of the router with its
-  whole schedule takes the first pass's 31,571 violations to 0 after its
-  fifth pass in 60 minutes, with the stacked SRAMs six M4 tracks apart,
-  and the slice's routing, DRC, LVS and IR checks pass on that layout
-  (runs/slice_trim.rst). The cause of most M2 markers was pin access
-  inside seven and-or cell families, which synthesis no longer maps
-  (runs/slice_rebuild.rst).
-- Rev A of the slice on the RTL before the covariance fix: SIGNOFF PASS
-  after its timing ECO and the trim on its extracted route
-  (runs/slice_eco_trim.rst): setup +2.5 ps at SS,
-  hold +4.6 / +4.0 / +0.4 ps at SS / TT / FF in both modes, no pin over
-  its slew limit (worst 136.1 ps), router at 0 violations, and the DRC,
-  LVS, IR, equivalence (`rtl`) and clock checks pass with it. Its hold at
-  FF has 0.4 ps to spare, less than the 4 to 6 ps by which flat timing can
-  read a block's hold worse.
-- Both levels reach GDS and a full sign-off run, every miss with its
-  pending row. Hand-off views of rev A are built by `make handoff`
-  (runs/handoff.rst), and the slice's pin order is a generated, checked
-  file.
-- The top's IR load equals the sum of the levels' power (`make check-load`,
-  design review S3).
-- The top, rebuilt on a designed clock trunk (runs/top_trunk.rst): its
-  detailed route converges to 0 violations after nine passes (overflow 1
-  at global route), and its routing, DRC, LVS and IR checks pass on that
-  layout (IR drop 1.19% VDD, 1.16% VSS against 2%), as does its
-  port-register skew; 25 of its checks pass once the four stale pending
-  rows are gone. The paths between the slices' ports and the hub's bus registers
-  no longer fail setup.
+- The slice's sign-off run on the final database of runs/slice_fixed.rst
+  section 10 (current RTL, trim at commit 7cafa41): setup +2.6 ps and hold
+  +3.5 ps at every corner in both modes, LVS, DRC, IR, routing,
+  equivalence, gate-level simulation and clock checks pass; `electrical`
+  open at 26 pins (SS, TT) and 30 (FF) over 150 ps.
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- Both levels and both revisions on the fixed RTL: the slice's final
-  database misses the slew limit at 26 pins at SS and 30 at FF (its
-  other checks pass, runs/slice_fixed.rst, section 10); the top, built on
-  its views through detailed route and the ECO's repair, has no final
-  database or sign-off run on the fixed RTL (runs/top_fixed.rst, section
-  3); no rev B is routed. Rev B has never been timed flat.
-- The top's timing at its last sign-off run (runs/top_trunk.rst): setup
-  SS -247.5 ps (800 endpoints), held by the arbiter's select into the
-  scaler, the slices' chain ports in functional mode and the input word
-  into the distributor; hold -79.8 ps at SS and -67.9 ps at FF, at scan
-  hops between branches of a tree that the route moved by up to 90 ps
-  from the estimates it was balanced on; clock slew 147.8 ps at TT at 89
-  pins of a wide gated branch; 1,032 pins over 150 ps on bus nets that the
-  router took round a south slice. Flat timing fails with it. That
-  database was built on the slice of runs/slice_trim.rst and was lost with
-  its machine.
-- Since then the arbiter's grant, the scaler's divisor triple and the
-  dropped-word counters' enable are registered (design review C1 to C3),
-  the global router counts M7 over the slices as the grid leaves it
-  (runs/top_m7_capacity.rst), each slice's chain ports stand on the die
-  edge nearest its scan pins, and wide tree nets are split in rounds.
-  Trials to global route on stand-in slice views (runs/top_hub.rst, not
-  routed in detail, estimates): the last read setup -71.7 ps at global
-  route (TNS -5,039 ps, no overflow), with the scaler's multipliers and
-  the queue words into the scaler left, 169 pins over 150 ps and hold
-  -20.3 ps after the route stage's repair; clock pins at TT 94.1 ps at
-  worst on a trial tree, six queue SRAM pins over 60 ps. The trials move by
-  50 to 100 ps with small changes, since nothing holds the hub's datapath
-  in place.
+- The slice rev A of the current flow: no final database yet (above).
+- The top rev A, both rev B and flat timing on the current RTL: not laid
+  out (above).
 - Weaknesses found and not yet fixed: the scaler's unit bench shows no
   quotient for a gain of 1 to 2047 (its cases with such gains have g = 0,
   which zeroes the output), and the scaler's first-step change (design
-  review C2) was compared cycle by cycle with the scaler before it, over
-  every 12-bit divisor, only by a comparison bench that is not in the
-  repository; the top bench's register-port check
-  skips the power-on reset, while the interface promises `reg_ack` low from
-  the third `reg_clk` edge; the top's DRC runs on the 687 of 3,432 windows
-  that the sign-off command samples, and no check over every window has
-  run; the kit's RVT SS and FF libraries disagree on the timing groups of
-  XOR2, XNOR2 and HAxp5 (28 STA-1111 warnings in the two-corner sessions);
-  the slice's netlist without the and-or families starts at 58.0% in the
-  outline that 54% of the netlist at RTL freeze fixed (specification 9.1).
-- Rev B of the slice is now the trim of the signed-off rev A's route with
-  rev B's constraints (10 ps hold uncertainty, 100 ps on data nets),
-  keeping rev A's wires (flow/irc_slice/revb.tcl). Its trim session
-  changed 1,081 cells (0.66%: 339 slew buffers, 51 hold buffers, 22
-  resized cells, flavour swaps) and read after legalization setup SS
-  +3.0 ps, hold FF -15.8 ps and 81 pins over 100 ps at SS, on placement
-  estimates for the new nets; the route of its 351 new and rewired nets
-  had not ended when this was written, so this rev B has no extracted
-  figure and no sign-off run (runs/slice_eco_trim.rst, section 7). The
-  last rev B with a sign-off run stood on the rev A before the ECO
-  (runs/slice_trim.rst): setup -85.7 ps at SS on `in_data` inputs whose
-  port nets its full route lengthened, hold -25.4 ps at FF and 317 pins
-  over 100 ps, with 26 checks passing. The top's rev B repair session on
-  the rebuilt top stopped at its hold-buffer cap after 3,163 slew buffers
-  (5.6% of the cells, against the ECO's 4%), so no rev B of the top is
-  routed (runs/top_trunk.rst).
+  review C2) was compared cycle by cycle with the scaler before it only by
+  a comparison bench that is not in the repository; the top bench's
+  register-port check skips the power-on reset, while the interface
+  promises `reg_ack` low from the third `reg_clk` edge; the top's DRC runs
+  on the 687 of 3,432 windows that the sign-off command samples; the kit's
+  RVT SS and FF libraries disagree on the timing groups of XOR2, XNOR2 and
+  HAxp5 (28 STA-1111 warnings in the two-corner sessions); the slice's
+  netlist starts at 58.0% in the outline that 54% of the netlist at RTL
+  freeze fixed (specification 9.1).
+- The ECO's full reroute of every signal net lengthens nets beyond the
+  repair's placement estimates (runs/slice_fixed.rst sections 1 and 13);
+  the repair sees new driver copies without wires, since estimating them
+  stops the resizer (EST-0104) or crashes the session.
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
-
-The slice was rebuilt from the floorplan at commit 7aa82f1
-(runs/slice_trim.rst): the stacked SRAMs six M4 tracks apart, wide
-gated-clock nets split into driver copies and the scan chains ending next
-to their `scan_out` pins. Its final stage now runs a timing ECO on the
-extracted route in place of the input-path trim (runs/slice_eco.rst, at
-commit 78af466): the ungated tree's latency chain is swapped to a buffer
-that scales from FF to SS as the gated branches do, the repair runs with
-every corner loaded, and every signal net is routed again. A trim on
-that extracted route follows (runs/slice_eco_trim.rst, phases at commits
-3b531ab and fea1c4a): threshold-flavour swaps that keep every wire, three
-leaf buffers of the input registers one flavour slower, eight hold buffers
-taken off input chains, three added, and a driver copy for an SRAM's
-clock buffer, whose 12 nets were routed on the kept wires. The top was then rebuilt from the floorplan at commit 71c4eff on
-this slice's views, with a designed clock trunk, and its sign-off run was
-made at commit 3c3933d (runs/top_trunk.rst).
 
 ## Targets and results
 
