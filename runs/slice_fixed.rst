@@ -634,4 +634,24 @@ The trim phase (8 threads, commit 1c3000f) on that route:
    [FLW-0143] 22 nets of two or more pins without wires
 
 These are placement estimates for the trim's changed nets. With 22 nets
-to route, the trim called the router over the whole slice.
+to route, the trim called the router over the whole slice: violations
+141, 53, 5, 5, 0 after its five passes, 45 min of the phase's 52.3 min,
+47.6 GB at peak. Then ``make final-slice abstract-slice gds-slice``:
+
+.. code-block:: text
+
+   finish (4.3 min; FLW-0145: every net of two or more pins has wires)
+   eco_final  func_SS  setup  1.8 ps  hold 4.9 ps  slew misses 4  worst slew slack -39.4 ps
+   eco_final  func_TT  setup 53.1 ps  hold 4.2 ps  slew misses 2
+   eco_final  func_FF  setup 78.7 ps  hold 1.7 ps  slew misses 2
+   swap (6.3 min): 138 flavour and 11 leaf swaps, 149 cells
+   eco_swap   func_SS  setup  3.0 ps  hold 6.5 ps  slew misses 4  worst slew slack -39.4 ps
+   eco_swap   func_TT  setup 53.1 ps  hold 7.0 ps  slew misses 2  worst slew slack -25.9 ps
+   eco_swap   func_FF  setup 78.7 ps  hold 1.7 ps  slew misses 2  worst slew slack -19.1 ps
+   eco_swap   shift    hold 20.2 / 11.4 / 6.4 ps at SS / TT / FF
+
+The four slew misses are those of the ECO's route above; the trim's slew
+step found no faster master for their drivers. The views (one corner a
+session) and the GDS are written from this database. Its sign-off run
+has not been made; a run of the timing checks alone was started at the
+end of the session.

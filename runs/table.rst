@@ -178,8 +178,8 @@ detailed routing.
    top_fixed (3)           irc_top    final views of slice_fixed  -125.1     -20,064   -98.0        9           0 router     n/a
                                       (10); global and detailed                        before ECO               after 12
                                       route, ECO repair                                repair                   passes
-   slice_fixed (13)        irc_slice  ECO repair with net         -70.2      n/a       +2.9 /       0           0 router     22,074
-                                      splits, ECO route; trim                          -11.2 (SS /              after 7
-                                      under way                                        FF, ECO                  passes
+   slice_fixed (13)        irc_slice  ECO repair with net         -70.2;     n/a       +2.9 /       0           0 router     22,074
+                                      splits, ECO route; final    +3.0                 -11.2 (SS /              after 7
+                                      database after the trim     final                FF, ECO                  passes
                                                                                        route)
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

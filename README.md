@@ -40,7 +40,7 @@ top bench's late_chunk and power_up runs (commit eb13a45) in CI.
 
 | Level, revision | Layout of the current RTL | Last finished layout, with the commit it was built at |
 |---|---|---|
-| irc_slice rev A | ECO route done, trim under way (runs/slice_fixed.rst section 13, flow at commit 1c3000f); no final database, GDS or sign-off run | current RTL: final database and full sign-off run (SIGNOFF OPEN on `electrical` alone) with the trim at commit 7cafa41, runs/slice_fixed.rst section 10, on a machine since replaced |
+| irc_slice rev A | final database, views and GDS (runs/slice_fixed.rst section 13, flow at commit 1c3000f); no sign-off run yet; the phases' own extraction reads setup +3.0 ps and hold +6.5 / +7.0 / +1.7 ps at SS / TT / FF, 4 pins over 150 ps at SS | current RTL: final database and full sign-off run (SIGNOFF OPEN on `electrical` alone) with the trim at commit 7cafa41, runs/slice_fixed.rst section 10, on a machine since replaced |
 | irc_top rev A | none | RTL before both fixes: built at commit 71c4eff, signed off at 3c3933d (runs/top_trunk.rst) |
 | irc_slice rev B | none | RTL before the covariance fix: routed at commit 32f6c0a (runs/slice_trim.rst) |
 | irc_top rev B | none | none at any commit |
@@ -54,8 +54,9 @@ unit's gated clock), each by a copy of its driver. After the ECO's route
 no clock pin and no load of those nets is over the limit, but four pins
 on two shorter nets are (up to 189.4 ps at SS), and setup read -70.2 ps at
 SS on input words whose hold buffers and port net the reroute lengthened;
-the trim's swaps brought setup to +3.0 ps on estimates, and its router
-call for 22 nets was running when this was written.
+the trim's swaps and its route of 22 nets brought the final database to
+setup +3.0 ps and hold +1.7 ps at worst on its own extraction, with those
+four pins still over the limit. That database has no sign-off run yet.
 
 The top's ECO repair now ends with a global route of the whole top with
 the route stage's settings (flow/irc_top/eco.tcl), in place of the
@@ -88,7 +89,7 @@ Closed on the current RTL:
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- The slice rev A of the current flow: no final database yet (above).
+- The slice rev A of the current flow: no sign-off run yet; four pins over the slew limit at SS (above).
 - The top rev A, both rev B and flat timing on the current RTL: not laid
   out (above).
 - Weaknesses found and not yet fixed: the scaler's unit bench shows no
