@@ -653,5 +653,20 @@ to route, the trim called the router over the whole slice: violations
 The four slew misses are those of the ECO's route above; the trim's slew
 step found no faster master for their drivers. The views (one corner a
 session) and the GDS are written from this database. Its sign-off run
-has not been made; a run of the timing checks alone was started at the
-end of the session.
+has not been made. The timing checks alone (``signoff run
+signoff/irc_slice.toml --only slack,electrical,clocks -j 6``, own output
+folder, signoff 1.6d, at commit 504ae97):
+
+.. code-block:: text
+
+   PASS  slack       36 of 36 items passed
+   OPEN  electrical  7 of 13 items passed
+         slew/func/SS: 4 pins over; place40215/A 0.1894 ns, place40200/A 0.1881 ns
+         slew/func/TT: 2 pins over; place40215/A 0.1792 ns, place40200/A 0.1778 ns
+         slew/func/FF: 2 pins over; place40215/A 0.1774 ns, place40200/A 0.1758 ns
+         (shift: the same pins)
+
+The clocks check had not given its verdict when the session ended. The
+clock pins of section 10 and the 69-pin net's loads are no longer among
+the slew misses; the two loads of the AND3x4 net and, at SS, the
+``in_data[33]`` port net are.

@@ -40,7 +40,7 @@ top bench's late_chunk and power_up runs (commit eb13a45) in CI.
 
 | Level, revision | Layout of the current RTL | Last finished layout, with the commit it was built at |
 |---|---|---|
-| irc_slice rev A | final database, views and GDS (runs/slice_fixed.rst section 13, flow at commit 1c3000f); no sign-off run yet; the phases' own extraction reads setup +3.0 ps and hold +6.5 / +7.0 / +1.7 ps at SS / TT / FF, 4 pins over 150 ps at SS | current RTL: final database and full sign-off run (SIGNOFF OPEN on `electrical` alone) with the trim at commit 7cafa41, runs/slice_fixed.rst section 10, on a machine since replaced |
+| irc_slice rev A | final database, views and GDS (runs/slice_fixed.rst section 13, flow at commit 1c3000f); no full sign-off run yet; sign-off's `slack` passes (36 of 36) and `electrical` is open at 4 pins over 150 ps at SS, 2 at TT and FF (timing checks alone at commit 504ae97) | current RTL: final database and full sign-off run (SIGNOFF OPEN on `electrical` alone) with the trim at commit 7cafa41, runs/slice_fixed.rst section 10, on a machine since replaced |
 | irc_top rev A | none | RTL before both fixes: built at commit 71c4eff, signed off at 3c3933d (runs/top_trunk.rst) |
 | irc_slice rev B | none | RTL before the covariance fix: routed at commit 32f6c0a (runs/slice_trim.rst) |
 | irc_top rev B | none | none at any commit |
