@@ -222,6 +222,10 @@ switch -- $phase {
         # the end of a 74 um branch of a 19-load net whose driver is already
         # the largest and fastest buffer, so the pin gets a driver of its own
         set clock_buffers [split_slow_clock_loads BUFx12f_ASAP7_75t_R]
+        # Data pins that the flavour swaps left over the slew limit get a
+        # buffer for part of their net (buffer_slow_data_pins)
+        set slew_buffers [buffer_slow_data_pins BUFx6f_ASAP7_75t_L]
+        utl::info FLW 155 "[llength $slew_buffers] buffers for data slew misses"
         # The setup misses left lie behind chains of up to six hold buffers
         # of the SL flavour with 30 ps or more of hold to spare: one buffer
         # of each chain goes. The hold misses left get hold buffers, with a

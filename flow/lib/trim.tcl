@@ -422,6 +422,122 @@ proc trim_slews {floor {rounds 2}} {
     return $kept
 }
 
+# A data net with a pin still over its slew limit after the flavour trim
+# gets a buffer of master that drives part of it. Where the net's driver
+# (a cell's output or an input port) is over the limit itself, the load of
+# the whole net is too large for it: the buffer stands beside the driver and
+# takes every load. Otherwise the miss is the wire's RC to far loads: the
+# buffer stands halfway between the driver and the centre of the loads over
+# the limit, which it takes, so that each half of the wire sees a quarter of
+# the RC. The ECO's full route lengthened two such nets of the fixed RTL's
+# build beyond the repair's estimates: a 3-load net of an AND3x4 of the
+# fastest flavour (loads at 189.4 and 188.1 ps at SS) and the port net of
+# in_data[33] (152.4 ps at the port, 155.5 ps at its hold buffer)
+# (runs/slice_fixed.rst section 13). The legalization places the buffers.
+# Returns the new buffers.
+proc buffer_slow_data_pins {master} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    foreach name [slew_miss_pins] {
+        set pin [get_pins -quiet $name]
+        set is_port 0
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+            set is_port 1
+        }
+        if {![llength $pin]} {
+            utl::error FLW 152 "slew miss $name is neither a pin nor a port"
+        }
+        if {$is_port} {
+            set dbnet [[$block findBTerm $name] getNet]
+        } else {
+            set net [$pin net]
+            if {$net eq "NULL" || $net eq ""} continue
+            set dbnet [sta::sta_to_db_net $net]
+        }
+        if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL"} continue
+        set key [$dbnet getName]
+        if {![dict exists $nets $key]} {
+            dict set nets $key [dict create net $dbnet driver_slow 0 slow {}]
+        }
+        if {$is_port} {
+            if {[get_property $pin direction] eq "input"} {
+                dict set nets $key driver_slow 1
+            }
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            dict set nets $key driver_slow 1
+        } else {
+            dict set nets $key slow [linsert [dict get $nets $key slow] end $name]
+        }
+    }
+    set buffers {}
+    dict for {key entry} $nets {
+        set net [dict get $entry net]
+        set driver_slow [dict get $entry driver_slow]
+        set slow_names [dict get $entry slow]
+        # Driver place: the cell's origin or the port's first pin
+        set driver_xy ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver_xy [[$iterm getInst] getLocation]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set box [$bterm getBBox]
+                set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {$driver_xy eq ""} {
+            utl::warn FLW 153 "$key has a slew miss but no driver: left as it is"
+            continue
+        }
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set full [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {$driver_slow || $full in $slow_names} {
+                lappend moved $iterm
+            }
+        }
+        if {![llength $moved]} continue
+        lassign $driver_xy dx dy
+        if {$driver_slow} {
+            set x $dx
+            set y $dy
+        } else {
+            set sx 0.0
+            set sy 0.0
+            foreach iterm $moved {
+                lassign [[$iterm getInst] getLocation] lx ly
+                set sx [expr {$sx + $lx}]
+                set sy [expr {$sy + $ly}]
+            }
+            set x [expr {round(($dx + $sx / [llength $moved]) / 2)}]
+            set y [expr {round(($dy + $sy / [llength $moved]) / 2)}]
+        }
+        set name slewbuf_eco_[llength $buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set branch [odb::dbNet_create $block ${name}_net]
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 154 [format "%s (%s): %d loads moved to %s at (%.1f, %.1f) um" $key \
+            [expr {$driver_slow ? "driver over the limit" : "loads over the limit"}] [llength $moved] $name \
+            [expr {$x / double($units)}] [expr {$y / double($units)}]]
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
 # Cells whose nets need new wires after a trim: new cells, and cells whose
 # master changed its size or that moved or turned. A flavour swap keeps
 # size, place and pin shapes and is left out.
