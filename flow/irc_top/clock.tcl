@@ -83,9 +83,9 @@ log_step size_clock_buffers
 # Every branch, then every leaf, is delayed to the latest of them or to the
 # slices' registers, whichever is later, and the slices' pins to that less
 # their own insertion delay: the slice's registers' mean at SS on its final
-# database (scripts/clock_report.tcl on the slice of runs/slice_fixed.rst:
-# flops 274.7 to 431.2 ps, mean 385.4 ps)
-set slice_register_latency 385.4
+# database (scripts/clock_report.tcl on the slice of runs/slice_fixed.rst
+# section 14: flops 283.3 to 432.4 ps, mean 387.0 ps)
+set slice_register_latency 387.0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set hub_target [balance_hub $hub_head $taps $feeds $slice_register_latency \
