@@ -670,3 +670,72 @@ The clocks check had not given its verdict when the session ended. The
 clock pins of section 10 and the 69-pin net's loads are no longer among
 the slew misses; the two loads of the AND3x4 net and, at SS, the
 ``in_data[33]`` port net are.
+
+14 The build on a fourth machine, with the trim's slew buffers
+==============================================================
+
+The build folder of section 13 was lost with its machine. ``make
+route-slice``, then ``make final-slice abstract-slice gds-slice``, built
+the slice again from an empty folder on a new machine of the same kind
+(15 cores, 47 GB, 24 GB of swap), at commit 9778f7e. Up to the ECO's route
+the flow is that of section 13, and every stage repeated its figures:
+placement -46.0 / -46.0 ps, tree -81.0 / -3,937.1 ps, global route
+repaired -27.9 / -3,713.0 ps, detailed route 32,042 to 0 violations in
+seven passes (57.1 min, 48.8 GB), the ECO repair's four net splits and two
+clock-driver copies with the same figures (7.3 min), and the ECO route
+31,248 to 0 violations in seven passes (68.6 min, 49.0 GB) with setup
+-70.2 ps and the same four slew misses at SS.
+
+The trim (flow/irc_slice/trim.tcl, commit 9778f7e) now gives each data
+pin that is still over its slew limit after the flavour swaps a buffer
+(BUFx6f, L flavour) for part of its net (``buffer_slow_data_pins``,
+flow/lib/trim.tcl): where the net's driver, a cell's output or an input
+port, is itself over the limit, the buffer stands beside the driver and
+takes every load; otherwise it stands halfway between the driver and the
+centre of the loads over the limit, and takes those loads. A smoke run on
+the placed slice (SS, placement estimates, a 60 ps limit set only for the
+run) took two loads of one net from 130.7 and 127.9 ps to 50.2 and
+49.3 ps and legalized both buffers. The trim phase (8 threads, 51.9 min,
+48.9 GB at peak):
+
+.. code-block:: text
+
+   trim_start    func_SS  setup -70.2 ps  hold  2.9 ps  slew misses 4  worst slew slack -39.4 ps
+   [FLW-0133] slew trim round 1: 0 swaps kept, 4 pins over their limit
+   [FLW-0127] 204 flavour swaps and 23 leaf swaps kept
+   [FLW-0154] _165233_ (loads over the limit): 2 loads moved to slewbuf_eco_0 at (105.2, 84.2) um
+   [FLW-0154] in_data[33] (driver over the limit): 1 loads moved to slewbuf_eco_1 at (42.6, 0.0) um
+   [FLW-0132] hold59165, hold50956, hold50923 removed (in_data_q[33], [71], [66])
+   [FLW-0081] 250 instances new, resized or moved, 13 new, 3 nets joined or rebuilt
+   trim_legal    func_SS  setup  3.0 ps  hold 5.3 ps  slew misses 0
+   trim_legal    func_TT  setup 53.9 ps  hold 4.2 ps  slew misses 0
+   trim_legal    func_FF  setup 79.4 ps  hold 2.1 ps  slew misses 0
+   [FLW-0143] 27 nets of two or more pins without wires
+   router over the whole slice: 161, 52, 53, 5, 5, 0 violations (44.1 min)
+
+``_165233_`` is the AND3x4 net of section 13 under a new number (its
+loads ``place40215/A`` and ``place40200/A``); the legalization moved
+``slewbuf_eco_1`` from the port's edge into the first rows. The
+``trim_legal`` figures are placement estimates for the changed nets.
+Then the finish (3.4 min) and swap (6.2 min) phases:
+
+.. code-block:: text
+
+   finish (FLW-0145: every net of two or more pins has wires)
+   eco_final  func_SS  setup  2.7 ps  hold -4.2 ps  slew misses 0
+   eco_final  func_TT  setup 53.8 ps  hold -0.5 ps  slew misses 0
+   eco_final  func_FF  setup 79.3 ps  hold  0.9 ps  slew misses 0
+   swap: 137 flavour and 11 leaf swaps, 148 cells
+   eco_swap   func_SS  setup  3.1 ps  hold 6.5 ps  slew misses 0
+   eco_swap   func_TT  setup 53.8 ps  hold 7.0 ps  slew misses 0
+   eco_swap   func_FF  setup 79.3 ps  hold 2.0 ps  slew misses 0
+   eco_swap   shift    hold 20.2 / 11.4 / 6.4 ps at SS / TT / FF
+
+These are the phases' own readings on the finish phase's extraction. The
+views (one corner a session) and the GDS are written from this database,
+and ``doc/images/irc_slice_route.png`` is drawn from its DEF.
+
+``scripts/clock_report.tcl`` on this database (SS, extracted) reads the
+flops at 283.3 to 432.4 ps, mean 387.0 ps, and the SRAMs at 331.6 to
+419.5 ps, mean 399.9 ps; the top's tree now balances to 387.0 ps
+(``slice_register_latency``, flow/irc_top/clock.tcl).
