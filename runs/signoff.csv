@@ -1,17 +1,17 @@
 name,figure,value
 irc_slice,bench_subband_cycles,11226
-irc_slice,cell_area_um2,22988
+irc_slice,cell_area_um2,23088.5
 irc_slice,core_area_um2,44584.4
 irc_slice,die_area_um2,45517.4
 irc_slice,excepted_endpoints,0
 irc_slice,exceptions,2
-irc_slice,hold_slack_ns,0.003462
+irc_slice,hold_slack_ns,0.003328
 irc_slice,period_ns,0.943
-irc_slice,power_mw,98.986
-irc_slice,setup_slack_ns,0.002613
+irc_slice,power_mw,99.0404
+irc_slice,setup_slack_ns,0.00293
 irc_slice,synth_cells,170606
 irc_slice,timed_endpoints,79122
-irc_slice,wire_length_um,1.12218e+06
+irc_slice,wire_length_um,1.12577e+06
 irc_slice_revb,bench_subband_cycles,11226
 irc_slice_revb,cell_area_um2,23038.1
 irc_slice_revb,core_area_um2,44584.4

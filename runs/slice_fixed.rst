@@ -739,3 +739,24 @@ and ``doc/images/irc_slice_route.png`` is drawn from its DEF.
 flops at 283.3 to 432.4 ps, mean 387.0 ps, and the SRAMs at 331.6 to
 419.5 ps, mean 399.9 ps; the top's tree now balances to 387.0 ps
 (``slice_register_latency``, flow/irc_top/clock.tcl).
+
+A first full sign-off run (``signoff run signoff/irc_slice.toml -j 6
+--record``, signoff 1.6d, commit 9778f7e) on this database gave SIGNOFF
+FAIL on ``electrical`` alone, and only because nothing failed any more
+under the pending row ``irc_slice:electrical``; every other check passed.
+With that row removed, the run again at commit c5550a2 (41 min, own
+output folder):
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, size, placement, structure, grid,
+         equiv, crossings, lvs, macros, power, electrical (13 of 13),
+         parasitics, slack (36 of 36), corners, rtl, gatesim, ir,
+         exceptions, constrained, clocks, sdc, drc, mutants, routing, goals
+   N/A   frozen, antenna, rebuilt, levels, faults, record
+   figures: period_ns=0.943 setup_slack_ns=0.00293 hold_slack_ns=0.003328
+            cell_area_um2=23088 wire_length_um=1.1258e+06 power_mw=99.04
+   SIGNOFF PASS irc_slice: 28 passed
+
+The figures are in runs/signoff.csv. The DRC check ran the kit's deck on
+94 of the die's 468 windows, as the command samples them.

@@ -182,4 +182,10 @@ detailed routing.
                                       splits, ECO route; final    +3.0                 -11.2 (SS /              after 7
                                       database after the trim     final                FF, ECO                  passes
                                                                                        route)
+   slice_fixed (14)        irc_slice  trim with slew buffers;     +2.9       0         +3.3         0           0 router     22,074
+                                      SIGNOFF PASS                                     (sign-off)               (trim)
+   top_fixed (6)           irc_top    views of slice_fixed (14);  -73.8      -9,730    -78.9        35          0 router     n/a
+                                      detailed route, ECO                              before ECO               after 21
+                                      repair; stopped in ECO                           repair                   passes
+                                      route
    ======================  =========  ==========================  =========  ========  ===========  ==========  ===========  ==========

@@ -205,3 +205,50 @@ section 3 was replaced with its build folder, and the slice, rebuilt
 first (runs/slice_fixed.rst section 13), had no final views when this was
 written. The top's rev B (flow/irc_top/revb.tcl) keeps its incremental
 global route, since its route phase keeps every unchanged wire.
+
+6 The top on the fourth machine's slice views
+=============================================
+
+``make gds-top`` at commit cfa0a7e, on the views of runs/slice_fixed.rst
+section 14 (``slice_register_latency`` 387.0 ps), from an empty top
+folder. It was stopped in the ECO route phase, so the top has no final
+database, GDS or sign-off run on the current RTL.
+
+.. table:: Stages of the top
+
+   ===========================  ===========================  ===========  ========
+   Stage                        Figures (SS, func)           Wall time    Peak
+   ===========================  ===========================  ===========  ========
+   Placement                    -130.0 / -565.4 ps           9.1 min      1.6 GB
+   Tree                         -135.9 / -1,179.4 ps         5.1 min      1.6 GB
+   Global route, repaired       -73.8 / -9,730.1 ps;         9.1 min      4.6 GB
+                                overflow 35
+   Detailed route               15,714 to 0 violations       88.1 min     19.0 GB
+                                in 21 passes
+   Fill and extraction          -75.4 / -2,948.6 ps          1.0 min      2.3 GB
+   ECO repair                   see below                    12.1 min     5.1 GB
+   ===========================  ===========================  ===========  ========
+
+The ECO repair phase with the full global route of section 5, on the
+fill phase's extraction:
+
+.. code-block:: text
+
+   eco_start   func_SS  setup  -75.4 ps  hold  -78.9 ps  slew misses 1875  worst slew slack  -517.3 ps
+   eco_start   func_FF  setup  118.9 ps  hold  -57.3 ps  slew misses 1075
+   eco_repair  func_SS  setup  -24.7 ps  hold    6.6 ps  slew misses   86  worst slew slack  -158.8 ps
+   eco_repair  func_FF  setup  125.5 ps  hold    6.0 ps  slew misses   63
+   [FLW-0081] 6693 instances new, resized or moved
+   [FLW-0082] wires of 5647 nets taken off
+   global route: total overflow 17,031 (M2 1,549, M3 5,683, M5 3,568, M7 2,476)
+   eco_legal   func_SS  setup -387.1 ps  hold -121.9 ps  slew misses 1695  worst slew slack -1645.0 ps
+   eco_legal   func_TT  setup -194.8 ps  hold  -93.4 ps  slew misses 1450
+   eco_legal   func_FF  setup  -88.7 ps  hold  -73.6 ps  slew misses 1374
+
+The full global route ended in minutes, where the incremental one of
+section 3 ran two hours. The ``eco_legal`` readings, taken after it, are
+far worse than the repair's: they were not analysed before the run was
+stopped, and whether they come from the global route's estimates of the
+5,647 nets without wires or from the overflow of 17,031 is not known. The
+route phase (every signal net routed again) was running when the run was
+stopped.

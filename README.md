@@ -34,38 +34,35 @@ PASS signs a level off (see Tools).
 
 ## Status
 
-No level is signed off on the current RTL, which holds the covariance
-fix (commit f3d80ef) and the register-port fix (commit b55cab2), with the
-top bench's late_chunk and power_up runs (commit eb13a45) in CI.
+The current RTL holds the covariance fix (commit f3d80ef) and the
+register-port fix (commit b55cab2), with the top bench's late_chunk and
+power_up runs (commit eb13a45) in CI. Of its four layouts, only the
+slice's rev A exists; its sign-off run is given below.
 
 | Level, revision | Layout of the current RTL | Last finished layout, with the commit it was built at |
 |---|---|---|
-| irc_slice rev A | final database, views and GDS (runs/slice_fixed.rst section 13, flow at commit 1c3000f); no full sign-off run yet; sign-off's `slack` passes (36 of 36) and `electrical` is open at 4 pins over 150 ps at SS, 2 at TT and FF (timing checks alone at commit 504ae97) | current RTL: final database and full sign-off run (SIGNOFF OPEN on `electrical` alone) with the trim at commit 7cafa41, runs/slice_fixed.rst section 10, on a machine since replaced |
-| irc_top rev A | none | RTL before both fixes: built at commit 71c4eff, signed off at 3c3933d (runs/top_trunk.rst) |
+| irc_slice rev A | final database, views and GDS, built at commit 9778f7e (runs/slice_fixed.rst section 14); sign-off run at commit c5550a2: SIGNOFF PASS (signoff 1.6d; setup +2.9 ps, hold +3.3 ps at worst over every corner and mode; no pin over the slew limit) | this one |
+| irc_top rev A | none: its build on these slice views (commit cfa0a7e) was stopped in its ECO route phase: detailed route 0 violations, ECO repair written, no final database (runs/top_fixed.rst section 6) | RTL before both fixes: built at commit 71c4eff, signed off at 3c3933d (runs/top_trunk.rst) |
 | irc_slice rev B | none | RTL before the covariance fix: routed at commit 32f6c0a (runs/slice_trim.rst) |
 | irc_top rev B | none | none at any commit |
 
-The slice's build at commit 1c3000f repeated every figure of the earlier
-builds up to the fill. Its ECO repair now splits, on the extracted route,
-the data nets of 16 loads or more whose slew is within 20% of the limit
-(four nets, the 68-load net among them) and the clock nets with a load
-over 140 ps (the sequencer's root net and a leaf net of the covariance
-unit's gated clock), each by a copy of its driver. After the ECO's route
-no clock pin and no load of those nets is over the limit, but four pins
-on two shorter nets are (up to 189.4 ps at SS), and setup read -70.2 ps at
-SS on input words whose hold buffers and port net the reroute lengthened;
-the trim's swaps and its route of 22 nets brought the final database to
-setup +3.0 ps and hold +1.7 ps at worst on its own extraction, with those
-four pins still over the limit. That database has no sign-off run yet.
+The slice's build at commit 9778f7e repeated every figure of the earlier
+builds up to the ECO's route. Its trim now gives each data pin still over
+the slew limit after the flavour swaps a buffer for part of its net
+(two nets: the AND3x4 net and `in_data[33]`'s port net that the ECO's full
+route had lengthened), so the final database has no pin over its limit at
+any corner; setup +3.1 ps and hold +6.5 / +7.0 / +2.0 ps at SS / TT / FF
+on the swap phase's own extraction.
 
-The top's ECO repair now ends with a global route of the whole top with
-the route stage's settings (flow/irc_top/eco.tcl), in place of the
-incremental end that ran two hours on the previous slice views
-(runs/top_fixed.rst section 3); that change has not run. Rev B of either
-level, the rev B ECO check and flat timing of either revision have not
-run on the current RTL. The figures of the top and of rev B in the table
-below and in signoff/pending are of layouts built on the RTL before the
-fixes.
+The top's ECO repair, which now ends with a global route of the whole
+top with the route stage's settings (flow/irc_top/eco.tcl), ran once on
+these slice views (12.1 min): its legalized readings are setup -387.1 ps
+and 1,695 slew misses at SS after that global route, whose total
+overflow is 17,031 (runs/top_fixed.rst section 6); the cause is not yet
+known. Rev B of either level, the rev B ECO check and flat timing of either
+revision have not run on the current RTL. The figures of the top and of
+rev B in the table below and in signoff/pending are of layouts built on
+the RTL before the fixes.
 
 The rev B flow of both levels adds, resizes and moves cells only, stops a
 phase on any missing rev A cell, and keeps every move of the top's rev B
@@ -81,15 +78,13 @@ Closed on the current RTL:
   unit benches and four are proved to reach no output (runs/mutants.rst).
 - The slot-level, four-state reset and scan shift checks pass; the slice's
   size passes against the corrected limit of 312,000 cells.
-- The slice's sign-off run on the final database of runs/slice_fixed.rst
-  section 10 (current RTL, trim at commit 7cafa41): setup +2.6 ps and hold
-  +3.5 ps at every corner in both modes, LVS, DRC, IR, routing,
-  equivalence, gate-level simulation and clock checks pass; `electrical`
-  open at 26 pins (SS, TT) and 30 (FF) over 150 ps.
+- The slice rev A: its full sign-off run at commit c5550a2 on the final
+  database of runs/slice_fixed.rst section 14 is SIGNOFF PASS (28 checks
+  passed; frozen, antenna, rebuilt, levels, faults and record not
+  applicable), with the figures in runs/signoff.csv.
 
 Open, with their rows in [signoff/pending](signoff/pending):
 
-- The slice rev A of the current flow: no sign-off run yet; four pins over the slew limit at SS (above).
 - The top rev A, both rev B and flat timing on the current RTL: not laid
   out (above).
 - Weaknesses found and not yet fixed: the scaler's unit bench shows no
@@ -107,7 +102,9 @@ Open, with their rows in [signoff/pending](signoff/pending):
 - The ECO's full reroute of every signal net lengthens nets beyond the
   repair's placement estimates (runs/slice_fixed.rst sections 1 and 13);
   the repair sees new driver copies without wires, since estimating them
-  stops the resizer (EST-0104) or crashes the session.
+  stops the resizer (EST-0104) or crashes the session. On the slice the
+  trim's slew buffers (section 14) mend the nets that this left over the
+  limit, after the fact.
 
 Release 1.0 has not been made: it waits for a `make signoff` of both
 revisions from a clean checkout.
@@ -119,7 +116,7 @@ revisions, with the run record and commit that gave it. The cycle figures
 are of the current RTL; every layout figure is of a layout built on the
 RTL before the covariance and register-port fixes; the slice's final
 database on the fixed RTL has its own sign-off run (runs/slice_fixed.rst,
-section 10, figures in Status) and is not in the table. Rev A of the slice
+section 14, SIGNOFF PASS, figures in Status) and is not in the table. Rev A of the slice
 is this build after its timing ECO and trim (runs/slice_eco_trim.rst;
 built at commit 7aa82f1 up to the route, the ECO at 78af466, the trim at
 3b531ab and fea1c4a, SIGNOFF PASS with signoff 1.6d at the commit that
